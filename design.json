@@ -1,0 +1,45 @@
+{
+  "top": "galatia_iq",
+  "files": [
+    "rtl/iq_sync.sv",
+    "rtl/iq_clock_mux.sv",
+    "rtl/iq_sram_bank.sv",
+    "rtl/iq_wakeup_matrix.sv",
+    "rtl/iq_age_matrix.sv",
+    "rtl/iq_select.sv",
+    "rtl/iq_dispatch.sv",
+    "rtl/iq_entries.sv",
+    "rtl/iq_issue.sv",
+    "rtl/iq_predictor.sv",
+    "rtl/iq_registers.sv",
+    "rtl/iq_ahb_slave.sv",
+    "rtl/galatia_iq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "scan_clk0", "period_ns": null, "target_ns": 10.0},
+    {"port": "scan_clk1", "period_ns": null, "target_ns": 10.0},
+    {"port": "scan_clk2", "period_ns": null, "target_ns": 10.0},
+    {"port": "scan_clk3", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "galatia_iq_tb",
+    "files": ["model/galatia_iq_model.sv", "tb/galatia_iq_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/galatia_iq_model.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_dispatch_per_cycle", "claimed": 4.0},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,588 @@
+Galatia-IQ specification
+========================
+
+Galatia-IQ is the integer scheduler of one server core. Each of the 64 cores
+of the processor has one instance. Rename dispatches up to four micro-ops a
+cycle into 48 entries, and the scheduler issues up to six a cycle, one on each
+issue port. Micro-ops that a PC-indexed predictor marks as critical (feeding a
+load-miss chain or a branch) are issued ahead of older ones, unless an entry
+has waited past its starvation limit. The block is implemented flat in ASAP7
+at 900 MHz, with eight 256x64 SRAM macros for the predictor and
+staggered-clock scan.
+
+This document is the behaviour that the RTL, the reference model and the
+testbench are held to, cycle by cycle. The ports and registers are listed in
+the *Galatia-IQ interface reference*.
+
+Parameters
+----------
+
+=================  =======  ===================================================
+Name               Value    Meaning
+=================  =======  ===================================================
+``ENTRIES``        48       scheduler entries, six select groups of eight
+``GROUP_SIZE``     8        entries per select group
+``DISPATCH_WIDTH`` 4        rename slots a cycle
+``ISSUE_PORTS``    6        issue ports, one grant each a cycle
+``TAG_WIDTH``      8        physical register tag (256 registers)
+``UOP_ID_WIDTH``   8        identifier returned with each grant
+``PC_WIDTH``       48       virtual PC
+predictor          8192x16  eight banks of 256 rows of 64 bits
+=================  =======  ===================================================
+
+``ENTRIES`` may lie between 40 and 64 in steps of ``GROUP_SIZE``. It was set
+from the first synthesis, as recorded in the run log.
+
+Conventions
+-----------
+
+Cycle *t* is the core clock period that ends at a rising edge of ``clk``.
+An input "in cycle *t*" is the value sampled at that edge. A register
+"written in cycle *t*" takes its new value at that edge and shows it from
+cycle *t+1*. "At the start of cycle *t*" means the register values during
+cycle *t*. Per-slot and per-port fields are packed vectors with slot or port 0
+in the low bits (for example ``rn_src1_tag[8k+7:8k]`` belongs to slot *k*).
+
+Clocks, resets and modes
+------------------------
+
+====================  ==========  ============================================
+Clock                 Period      Use
+====================  ==========  ============================================
+``clk``               1.111 ns    core clock, 900 MHz at SS, 0.63 V, 100 C
+``hclk``              2.5 ns      fabric clock of the AHB-Lite port,
+                                  asynchronous to ``clk``
+``scan_clk0`` to 3    10 ns       scan shift, one clock for each scan group
+====================  ==========  ============================================
+
+The scan clocks rise at 0, 2.5, 5.0 and 7.5 ns and are high for 3.75 ns, so
+the eight edges of a shift cycle are 1.25 ns apart and every group has its own
+edges. Each scan group has its own clock tree behind a clock multiplexer
+selected by ``scan_en``. In functional and capture operation the four group
+trees carry ``clk`` and the fabric tree carries ``hclk``. In shift the group
+trees carry their scan clocks and the fabric tree carries ``scan_clk3``, the
+clock of the group that holds the fabric domain.
+
+Both resets are synchronous and active low. ``rst_n`` resets the core domain
+and ``hresetn`` the fabric domain. Each is registered once in its own domain.
+The core domain is *in reset* in cycle *t* when ``rst_n`` was low in cycle
+*t-1*. Every core register with a reset value takes it in every cycle in
+which the domain is in reset. If ``rst_n`` is first high again in cycle *r*,
+the domain is still in reset in cycle *r*, and cycle *r+1* is its first
+operating cycle, starting from reset values. The fabric domain behaves the
+same on ``hclk`` with ``hresetn``.
+
+While the core domain is in reset, ``rn_ready`` is low, lookahead groups,
+training updates and load wakeups are ignored, and the issue outputs are
+zero. AHB transfers complete with an ERROR response (see *Register
+interface*). The predictor's contents are not reset; its walker clears them
+after every core reset.
+
+While the fabric domain is in reset, ``ahb_hreadyout`` is high,
+``ahb_hresp`` is OKAY, ``ahb_hrdata`` is zero and no transfer is taken. The
+core keeps running with its last register values.
+
+Each reset must be held for at least 16 cycles of its own clock and 8 cycles
+of the other clock. The derivation is in *Reset lengths* below.
+
+Dispatch
+--------
+
+Transfer and ``rn_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slot *k* is transferred in cycle *t* when ``rn_valid[k]`` and ``rn_ready``
+are both high in cycle *t*. A group is transferred when any of its slots is.
+While ``rn_ready`` is low the inputs are ignored, and rename holds its group
+unchanged until a cycle in which ``rn_ready`` is high.
+
+``rn_ready`` is a register output. Let *free(t)* be the number of invalid
+entries at the start of cycle *t*, and *n(t)* the number of slots
+transferred in cycle *t-1* (a group discarded by a flush counts too). Then
+``rn_ready`` in cycle *t+1* is high exactly when the core domain is not in
+reset in cycle *t* and
+
+    *free(t)* - *n(t)* - 4 x ``rn_ready``\ (*t*) >= 4.
+
+``rn_ready`` is therefore low in the first operating cycle after a reset and
+high from the second. The formula guarantees four free entries for a group
+transferred in any cycle with ``rn_ready`` high.
+
+Pipeline
+~~~~~~~~
+
+Dispatch takes two cycles. A group transferred in cycle *c* is held in the
+D0 registers at the north edge, and in cycle *d = c+1* (D1) it is allocated
+and written. Its entries can request issue from cycle *d+1*. A group
+transferred in a cycle in which ``rn_flush`` is high is discarded.
+
+In D1 the valid slots, in increasing slot order, take the entries that are
+invalid at the start of cycle *d*, in increasing entry order. Each written
+entry holds:
+
+========================  ====================================================
+Field                     Value written in D1
+========================  ====================================================
+valid                     1
+issued, fired             0
+source tags, dest tag     ``rn_src1_tag``, ``rn_src2_tag``, ``rn_dst_tag``,
+                          ``rn_dst_valid`` of the slot
+port, latency, uop id     ``rn_port`` (0 to 5), ``rn_latency``, ``rn_uop_id``
+source ready bits         from the source resolution below
+dependence row            from the source resolution below
+class, class pending      from the result table (see *Criticality lookup*)
+sequence, slot            ``rn_seq`` and the slot number
+starvation count          0
+age                       older than no valid entry (see *Select*)
+========================  ====================================================
+
+Source resolution
+~~~~~~~~~~~~~~~~~
+
+A source's ready bit means that the source is not waiting for a load
+wakeup: it is set when the operand is available or when the source waits on
+a producer through the dependence matrix. Each source of slot *k*, with tag
+*T* and rename's ready bit *R*, is resolved in D1 (cycle *d*, presented in
+*c = d-1*) in this order:
+
+1. The source is ready when *R* is high, or when an entry *j* that is valid
+   at the start of cycle *d*, has ``dst_valid``, a nonzero latency and
+   destination tag *T*, has already fired or fires in cycle *d*, or when *T*
+   was broadcast on load-return bus *b* (``ld_wake_valid[b]`` with
+   ``ld_wake_tag[8b+7:8b]``) in cycle *d-3*, *d-2* or *d-1* and
+   ``ld_cancel[b]`` was low in the cycle after that broadcast (for a
+   broadcast in *d-1*, that is cycle *d* itself). The ready bit is set and no
+   dependence bit is written for this source.
+2. Otherwise the source depends on every producer with destination tag *T*
+   and a nonzero latency that is either a valid entry that has not fired and
+   does not fire in cycle *d*, or an earlier slot *i < k* of the same group
+   with ``rn_valid[i]`` and ``rn_dst_valid[i]``. The dependence bit of that
+   producer's entry is written, and the ready bit is set.
+3. Otherwise the ready bit is clear, and the source waits for a load
+   wakeup.
+
+The window in step 1 covers every wakeup that rename has not seen. Rename
+sets *R* for every wakeup of cycle *c-2* or earlier and may set it for later
+ones. The wakeup of a matrix producer is the cycle in which its column fires.
+The wakeup of a load is the cycle after its broadcast, in which a cancel
+could still arrive. A new row first sees a column firing in cycle *d+1*, so
+the scheduler covers the wakeups of cycles *c-1*, *c* and *c+1*.
+
+A producer whose column fires in D1 itself sets the source ready and gives
+no dependence bit, because the pulse would be gone before the row could see
+it.
+
+Tag rules for rename
+~~~~~~~~~~~~~~~~~~~~
+
+* A destination tag is presented again only in a cycle at least two cycles
+  after the wakeup of its previous value, or after a flush. So at most one
+  producer of a tag is ever live, and a held entry or load history never
+  answers for a new producer.
+* Rename presents source tags of a latency-0 producer (a load) only when that
+  load's return will be broadcast on a load-return bus.
+* Sources that a micro-op does not use are presented ready.
+
+Entries and wakeup
+------------------
+
+Request
+~~~~~~~
+
+Entry *e* requests issue in cycle *t* on port ``port[e]`` when, at the start
+of *t*, it is valid and not issued, both source ready bits are set, and every
+set dependence bit *j* of its row belongs to a column that fires in cycle *t*.
+
+Column firing and release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry granted in cycle *g* is marked issued in *g*. If its latency *L* is 1
+to 3, its column fires in cycle *g+L*. A firing column clears dependence bit
+*j* in every row, and sets the fired flag of entry *j*, in that cycle. A
+latency-1 producer therefore wakes its consumers in the cycle after its grant,
+and dependent single-cycle micro-ops issue in consecutive cycles.
+
+An entry with a nonzero latency is released (made invalid) in cycle *g+L+2*,
+so it is free from cycle *g+L+3*. It is held for two cycles after firing so
+that D1 can find the fired producer by its stored destination tag. An entry
+of latency 0 fires no column and is released in cycle *g+1*. A column is
+never reused while its wakeup is pending.
+
+Load wakeup and cancel
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tag broadcast on bus *b* in cycle *t* is registered and compared with the
+two sources of every valid entry in cycle *t+1*. A source with a clear ready
+bit and an equal tag sets its ready bit in cycle *t+1*, unless
+``ld_cancel[b]`` is high in cycle *t+1*. A cancel therefore withdraws the
+wakeup that its bus broadcast in the previous cycle, and no micro-op issues
+on a withdrawn wakeup. The earliest issue of a consumer of a load broadcast
+in cycle *t* is in cycle *t+3* at the issue ports. A cancel in a cycle with
+no broadcast in the cycle before has no effect.
+
+Select
+------
+
+Priority and age
+~~~~~~~~~~~~~~~~
+
+Each entry has a priority from its registers at the start of the cycle:
+
+===========  ==================================================================
+Priority     Condition
+===========  ==================================================================
+2 (starved)  CTRL.starve_enable and starvation count >= THRESH.starve_limit
+1 (critical) otherwise, CTRL.crit_enable and class is not 00
+0 (normal)   otherwise
+===========  ==================================================================
+
+Entry *a* is older than entry *b* when *a* was written in an earlier D1, or
+in the same D1 from a lower slot.
+
+On each port the grant goes to the requesting entry of highest priority, and
+among those to the oldest. Each port grants at most one entry a cycle, and an
+entry requests on its own port only, so six grants are made whenever each port
+has a request.
+
+The implementation selects in two levels. The first finds, in each group of
+eight entries, the request that no other request of its group beats. The
+second drops a group winner that the winner of another group beats. Because
+"beats" (higher priority, or equal priority and older) is a total order of the
+requests of one port, the result is the same as a search over all 48.
+
+Starvation
+~~~~~~~~~~
+
+The starvation count of an entry is incremented, saturating at 63, in every
+cycle in which the entry requests and is not granted. It is cleared when the
+entry is written. A grant to an entry of priority 2 is counted in
+STARVE_COUNT.
+
+Issue outputs
+-------------
+
+An entry granted in cycle *g* appears in cycle *g+1* on the outputs of its
+port *p*: ``iss_valid[p]`` is high, and ``iss_entry``, ``iss_uop_id``,
+``iss_src1_tag``, ``iss_src2_tag``, ``iss_dst_tag`` and ``iss_dst_valid``
+carry its entry index and fields. When ``iss_valid[p]`` is low, every field
+of port *p* is zero. The outputs are driven from the grant registers through
+the output multiplexers, with no further register. ISSUE_COUNT adds the
+number of high ``iss_valid`` bits in every cycle.
+
+Flush
+-----
+
+``rn_flush`` discards every micro-op in the scheduler. Rename presents it
+only when every micro-op in flight is to be discarded (a flush at retirement),
+and the load unit broadcasts no return of a discarded load from the cycle
+after the flush. After a flush, rename presents every source ready except
+those whose producers were dispatched after the flush.
+
+For ``rn_flush`` high in cycle *f*:
+
+* the group transferred in cycle *f* and the lookahead group presented in
+  cycle *f* are discarded;
+* in cycle *f+1* every ``iss_valid`` is low, no grant is made, no column
+  fires, and lookup stages L1 to L4 act as empty (they take no bank, write no
+  result and count nothing);
+* in cycle *f+1* every entry is released, and the grant registers, the column
+  delay registers, the load wakeup history and the result table are cleared;
+* groups transferred and lookahead groups presented from cycle *f+1* on are
+  taken normally;
+* the predictor's contents, the training slots, the walker, the configuration
+  and the counters are kept. FLUSH_COUNT adds one.
+
+``rn_ready`` keeps following its formula.
+
+Criticality predictor
+---------------------
+
+Entry format and hash
+~~~~~~~~~~~~~~~~~~~~~
+
+The predictor holds 8,192 entries of 16 bits in eight banks of 256 rows of 64
+bits, four entries a row. For a PC:
+
+=========  ==================================================================
+Field      Bits
+=========  ==================================================================
+bank       PC[4:2], so four consecutive instructions fall in four banks
+word       PC[6:5], the entry within the row
+row        PC[14:7]
+tag        PC[24:15] ^ PC[34:25] ^ PC[44:35] ^ {7'b0, PC[47:45]}
+=========  ==================================================================
+
+Word *w* of a row occupies bits [16w+15:16w]:
+
+=======  =====  ============================================================
+Bits     Name   Meaning
+=======  =====  ============================================================
+[15:6]   tag    partial tag
+[5:4]    lmc    load-miss-chain counter
+[3:2]    bf     branch-feeding counter
+[1:0]    use    usefulness
+=======  =====  ============================================================
+
+Lookup
+~~~~~~
+
+A lookahead group is presented in cycle *a* when any ``rn_la_valid`` bit is
+high. Its stages are L0 (cycle *a*, the PCs are registered), L1 (*a+1*, bank
+arbitration and SRAM address), L2 (*a+2*, the selected 16-bit entries are
+registered), L3 (*a+3*, tag compare and class) and L4 (*a+4*, write). The
+class of slot *k* is 00 (normal) when ``rn_la_valid[k]`` is low,
+CTRL.predict_enable is low in L1, the walker is active in L1, the slot lost
+its bank in L1, or the stored tag differs from the PC's tag. Otherwise it is
+``{bf >= THRESH.bf_thresh, lmc >= THRESH.lmc_thresh}``, with the thresholds
+read in L3. CRITICAL_COUNT adds the number of slots with a class other than
+00 in L4.
+
+The lookahead port never stalls. In L1 each bank serves at most one access,
+chosen in this order:
+
+1. While the walker is active it writes every bank, and lookups and training
+   take none.
+2. The training slot of the bank, if it is aged (see *Training*) and waits
+   for a read or a write.
+3. The lowest valid lookahead slot whose PC selects the bank, if
+   CTRL.predict_enable is high.
+4. The training slot of the bank, if it waits for a read or a write.
+
+Every lookahead slot that wanted a bank and did not get it (to a lower slot
+or to an aged update) gets the normal class and is counted in
+CONFLICT_COUNT. With CTRL.predict_enable low no lookup takes a bank or is
+counted.
+
+Result table and class delivery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result table has, for each of the eight sequence numbers and four slots,
+a known bit and a class. A lookahead group with ``rn_la_seq`` = *s* clears
+the known bits of *s* in its L0 cycle. Its L4 writes the class of all four
+slots of *s* and sets their known bits.
+
+A dispatch group with ``rn_seq`` = *s* holds the same micro-ops in the same
+slots as the lookahead group with ``rn_la_seq`` = *s*, which rename presents
+in the same cycle as the transfer or earlier. In its D1 cycle slot *k* gets:
+
+* the class of L4, if an L4 of sequence *s* takes place in the same cycle;
+* else the table's class, if the known bit of *s*, *k* is set;
+* else class 00 with class pending set.
+
+An L4 of sequence *s* also writes its class into every valid, not issued
+entry whose class pending bit is set and whose stored sequence is *s*, taking
+the class of the entry's stored slot, and clears its pending bit. A class
+that arrives after its entry has issued is dropped. The pending bit is what
+keeps a lookup from reaching an older entry of the same 3-bit sequence
+number.
+
+Rename keeps at most eight groups between lookahead and dispatch: it presents
+a lookahead group only while at most seven lookahead groups presented in
+earlier cycles have not had their dispatch group transferred in an earlier
+cycle. The L4 of a group is then always earlier than the L4 of the next group
+with the same number, and the table entry is never overwritten before its
+dispatch reads it.
+
+Training
+~~~~~~~~
+
+Retired micro-ops train the predictor, up to two a cycle, on ``tr_valid``,
+``tr_pc``, ``tr_load_miss`` and ``tr_branch_feed``. An update presented in
+cycle *u* is registered (T0) and is entered into its bank's training slot in
+cycle *u+1* (T1). Updates are ignored while CTRL.train_enable is low in T1.
+While the walker is active in T1 they are dropped.
+
+Each bank has one training slot, in one of the states EMPTY, READ (waiting
+for a read), DATA (the read row returns) and WRITE (waiting for the write). A
+slot holds the row, up to four word updates (one a word, each with the tag,
+load-miss and branch-feed flags), an age and the modified row. In T1, update
+0 is taken before update 1, and update 1 sees the slot as update 0 left it:
+
+* A slot EMPTY at the start of the cycle, and not taken by update 0, takes
+  the update and enters READ with age 0.
+* A slot in READ at the start of the cycle, or taken by update 0 in it, for
+  the same row and with no update for that word yet, merges the update.
+* Any other update is dropped and counted in TRAIN_DROP_COUNT.
+
+A READ slot granted in cycle *t* reads its row in *t* and is in DATA in
+*t+1*. In *t+1* it applies its word updates to the returned row. If the
+modified row equals the returned row the slot becomes EMPTY; otherwise it
+enters WRITE with age 0. A WRITE slot granted in cycle *t* writes its row in
+*t*, becomes EMPTY and is counted in TRAIN_WRITE_COUNT. In READ and WRITE the
+age is incremented, saturating at 16, in each cycle in which the slot waits
+and is not granted. A slot is aged when its age is 16 at the start of the
+cycle, that is, after it has waited 16 cycles.
+
+A word update with tag *G* and flags *m* (load miss) and *f* (branch feed)
+changes the stored entry as follows:
+
+* Tag equal to *G*: lmc is incremented if *m* and decremented otherwise, bf
+  likewise with *f*, both saturating at 0 and 3, and use is incremented
+  (saturating at 3) if *m* or *f*.
+* Tag different and neither *m* nor *f*: no change.
+* Tag different, *m* or *f*, and use 0: the entry is replaced by tag *G*,
+  lmc = 2 if *m* else 0, bf = 2 if *f* else 0, use = 0.
+* Tag different, *m* or *f*, and use above 0: use is decremented.
+
+Four lookups and two read-modify-write updates a cycle need every bank cycle,
+so under that load some updates are dropped. The aged slot's priority over a
+lookup keeps a loop that looks up the same banks every cycle trained.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After every core reset the walker is active. In the first operating cycle it
+writes row 0 of every bank with zeros, and one row a cycle after that, so row
+255 is written in the 256th operating cycle and the walker is inactive from
+the 257th. Until then lookups return the normal class without taking a bank,
+training is dropped, and STATUS.init_done is low.
+
+Register interface
+------------------
+
+The AHB-Lite port runs on ``hclk``. It takes word transfers (``ahb_hsize`` =
+2) at word-aligned addresses, with one wait state at least, and returns OKAY
+or a two-cycle ERROR response. The registers themselves are in the core
+domain, and every transfer crosses to it through one four-phase
+request/acknowledge handshake with two-flop synchronizers.
+
+1. In the data phase of a transfer the fabric side holds the address, the
+   direction and the write data in registers that no reset changes, and
+   raises its request. It raises a request only while the synchronized
+   acknowledge is low.
+2. The core side performs the access in the cycle in which it first sees the
+   synchronized request high while its acknowledge is low. In a cycle in
+   which the core domain is in reset it performs nothing and answers ERROR.
+   It loads the response (ERROR flag and read data, held by no reset) in the
+   same cycle and raises its acknowledge one cycle later. The core side of
+   the handshake is not reset by ``rst_n``.
+3. The fabric side sees the synchronized acknowledge, registers the response,
+   drops its request and completes the transfer. The core side drops its
+   acknowledge once it sees the request low.
+
+Because the acknowledge and the core's reset status cross together, a
+transfer returns either its data or ERROR, never cleared data. A transfer
+that the core has seen completes in the core with its held address and data,
+and one it has not seen is never performed. An address that is not mapped, a
+transfer other than a word at an aligned address, and a write to a read-only
+register complete with ERROR and change nothing. Idle and busy transfers
+complete with OKAY and no wait state. ``ahb_hrdata`` is zero except in the
+cycle that completes a read with OKAY.
+
+A write takes effect in the core from the cycle after the core performs it.
+A counter that counts in the cycle of a write takes the written value.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+``rst_n`` must be held for 16 cycles of ``clk`` and 8 of ``hclk``; ``hresetn``
+for 16 cycles of ``hclk`` and 8 of ``clk``:
+
+* The core reset is registered once, so one ``clk`` cycle applies it. The 16
+  cycles also cover a fabric request that is in flight: the core side answers
+  it with ERROR within 3 ``clk`` cycles, and the 8 ``hclk`` cycles (20 ns,
+  18 ``clk`` cycles) cover the fabric side's two-flop synchronizer and
+  completion, so no transfer is left half done when the core comes out.
+* A fabric reset drops the request at once. The core side sees it low after
+  its two-flop synchronizer (2 ``clk`` cycles) and drops its acknowledge (1
+  more), and the fabric side sees that after two ``hclk`` cycles. That is
+  3 ``clk`` and 3 ``hclk`` cycles, 10.8 ns, within 8 ``clk`` and 16 ``hclk``
+  cycles. The fabric side raises no new request while the synchronized
+  acknowledge is high, so an acknowledge left from before the reset is never
+  taken for a new transfer.
+* At power-up both resets are asserted together, and the unreset handshake
+  registers are defined within these lengths because the request is reset.
+
+Scan and test
+-------------
+
+There are 16 scan chains in four groups of similar size, four chains a
+group, with chain lengths within 2% of each other. Groups are assigned by
+unit: group 0 holds the predictor and its SRAM banks, group 1 dispatch and
+the entry fields, group 2 the dependence matrix, and group 3 the age matrix,
+select, issue, registers and the fabric domain. Each SRAM bank, and every
+flop that drives its pins, is in group 0. A chain that crosses groups crosses
+only from a group to the next one in edge order, through a ``DLLx1`` lockup
+latch clocked by the launching group's clock, which is still high when the
+next group captures. The layout scripts swap in the scan flops after the
+floorplan and stitch the chains by location after a first global placement.
+In shift the SRAMs' chip enables are held low.
+
+The tester must hold ``clk`` and ``hclk`` low from at least 20 ns before
+``scan_en`` changes until 20 ns after, and give capture pulses on ``clk`` or
+``hclk`` only with ``scan_en`` steady low. The clock multiplexers switch only
+while both their inputs are low, so no group sees a short pulse, and every
+flop has settled on its new input before the next edge. Shift, capture and
+shift are simulated on the final netlist with these waveforms.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, at 46% starting
+utilization, because the wakeup array is wire-bound. Utilization is the
+standard-cell area after scan replacement plus the macro area, over the core
+area. The outline is derived from the first synthesis and frozen at RTL
+freeze.
+
+The eight macros (16.72 x 42 um each, pins on one short side on M4) stand in a
+row along the north edge, unrotated, in four pairs whose pin edges face each
+other across a channel. The crossbar, the lookup pipeline and the training
+slots sit in a strip just south of the row. Rename and lookahead pins are
+spread along the north edge and route over the macros on M5 and M6. The
+dispatch logic lies under the crossbar strip, the entries with their
+dependence and age matrices fill the centre, select and the issue output
+registers lie toward the east edge, and the load wakeup registers along the
+south edge. Training, the AHB slave, the registers, clocks, resets and scan
+use the west edge.
+
+Signals route on M1 to M7. The core's result buses cross the block on M7, so
+a third of the M7 tracks is kept free as vertical routing blockages spread
+evenly across the width; the abstract leaves them open. M8 and M9 carry power
+only.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the macros to
+reach their M4 supply pins, and an M8 and M9 mesh. The supply comes from one
+bump array at a 50 um pitch, with VDD and VSS bumps alternating along each row
+and from row to row, so each rail has one bump in every 50 x 100 um of area.
+Each bump is modelled as source points on the M9 straps under a pad no wider
+than 20 um. The block does not choose the array's offset, so both the
+functional and the shift analyses are run at the offsets that give the worst
+drop. For IR analysis each predictor bank counts 2.5 mW when accessed every
+cycle; its Liberty view gives 2 x 1.345 pJ x 0.9 GHz + 0.13 mW = 2.55 mW with
+its clock ungated, which covers that figure.
+
+Budgets
+-------
+
+At the slow corner the wakeup-select loop has 1,111 ps less 35 ps of
+uncertainty, the 5% derate, clock-to-output and setup, about 920 ps. The plan
+gives about 120 ps to the column broadcast, 100 ps to the 48-input ready AND,
+80 ps to the first select level, 120 ps to the second and 150 ps to the
+grant's return. Rename inputs arrive at 440 ps and leave about 600 ps to a
+register near the north pins. Load tags arrive at 610 ps and are registered
+before the compare. ``ld_cancel`` also arrives at 610 ps and goes straight to
+the ready bits, about 400 ps. Training inputs arrive at 550 ps and are
+registered at the west edge. Issue outputs must leave by 1,111 - 35 - 500 =
+576 ps after the clock, which leaves about 550 ps after the grant register for
+the output multiplexer and the wire to the east edge. The AHB-Lite ports have
+1,250 ps both ways of the 2,500 ps ``hclk`` period.
+
+The IR limit of 3% at 1.25 times the full-issue workload's power is held as
+2.4% at the workload's power, because static drop scales with current.
+
+Verification
+------------
+
+The reference model is a cycle-accurate SystemVerilog description of this
+document with the block's ports. The self-checking testbench drives the same
+inputs into both, plays the parts of rename, the load unit, retirement and the
+fabric, and compares every output in every cycle. AHB responses are compared
+by transfer, because the two clocks are asynchronous. Its sustained workload
+offers four micro-ops every cycle and prints ``FIGURE dispatch_per_cycle``,
+the transferred micro-ops per cycle over its steady phase, and ``FIGURE
+issue_per_cycle``, the issues per cycle over the cycles in which each of the
+six ports had a requesting entry. They are held to 4.0 and 6.0. The workload
+also gives the activity for power.
