@@ -1,0 +1,126 @@
+# Galatia-IQ implementation flow
+
+TOP      := galatia_iq
+BUILD    ?= build/flow
+THREADS  := 8
+RTL      ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_SDC ?= constraints/flow.sdc
+FUNC_SDC ?= constraints/func.sdc
+export FLOW_CONFIG := flow/config.tcl
+export THREADS FLOW_SDC FUNC_SDC
+
+include tools/tools.mk
+
+STAGES := synth floorplan grid ir replace global scan place report
+.PHONY: $(STAGES) ci-flow check-floorplan FORCE
+.DELETE_ON_ERROR:
+
+# Hash stage inputs
+# A stage is redone when the content of its inputs changes, not their dates, so each keeps a
+# hash of them that is rewritten only when it differs.
+define input_hash
+	@mkdir -p $(dir $@)
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LOAD := flow/load.tcl $(FLOW_CONFIG)
+
+# Synthesize
+$(BUILD)/synth/inputs.sha256: FORCE $(RTL) $(FLOW_SDC) tools/synth.tcl $(FLOW_CONFIG)
+	$(call input_hash)
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
+	@echo "flow: synthesis"
+	RTL_FILES="$(RTL)" $(call synthesize,$(@D))
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+# Plan floor
+$(BUILD)/floorplan/inputs.sha256: FORCE $(BUILD)/synth/$(TOP).v $(FLOW_SDC) flow/floorplan.tcl $(LOAD)
+	$(call input_hash)
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
+	@echo "flow: floorplan"
+	NETLIST=$(BUILD)/synth/$(TOP).v $(call layout,flow/floorplan.tcl,$(@D))
+	@grep -h '^flow:' $(@D)/floorplan.log | grep -v 'macro '
+
+# Build power grid
+$(BUILD)/grid/inputs.sha256: FORCE $(BUILD)/floorplan/$(TOP).odb flow/grid.tcl $(LOAD)
+	$(call input_hash)
+$(BUILD)/grid/$(TOP).odb: $(BUILD)/grid/inputs.sha256
+	@echo "flow: power grid"
+	IN_DB=$(BUILD)/floorplan/$(TOP).odb $(call layout,flow/grid.tcl,$(@D))
+
+# Estimate drop
+$(BUILD)/ir/inputs.sha256: FORCE $(BUILD)/grid/$(TOP).odb $(FLOW_SDC) flow/ir.tcl $(LOAD)
+	$(call input_hash)
+$(BUILD)/ir/ir.rpt: $(BUILD)/ir/inputs.sha256
+	@echo "flow: drop estimate"
+	IN_DB=$(BUILD)/grid/$(TOP).odb $(call layout,flow/ir.tcl,$(@D))
+	@grep -h '^flow: worst' $(@D)/ir.log
+
+# Replace scan flops
+$(BUILD)/replace/inputs.sha256: FORCE $(BUILD)/grid/$(TOP).odb flow/replace.tcl $(LOAD)
+	$(call input_hash)
+$(BUILD)/replace/$(TOP).odb: $(BUILD)/replace/inputs.sha256
+	@echo "flow: scan flop replacement"
+	IN_DB=$(BUILD)/grid/$(TOP).odb $(call layout,flow/replace.tcl,$(@D))
+	@grep -h '^flow:' $(@D)/replace.log
+
+# Place globally
+$(BUILD)/global/inputs.sha256: FORCE $(BUILD)/replace/$(TOP).odb $(FLOW_SDC) flow/global.tcl tools/hooks.tcl $(LOAD)
+	$(call input_hash)
+$(BUILD)/global/$(TOP).odb: $(BUILD)/global/inputs.sha256
+	@echo "flow: global placement"
+	IN_DB=$(BUILD)/replace/$(TOP).odb SCAN_CHAINS=$(BUILD)/replace/chains.tcl $(call layout,flow/global.tcl,$(@D))
+	@grep -h 'worst slack' $(@D)/global.log
+
+# Stitch scan chains
+$(BUILD)/scan/inputs.sha256: FORCE $(BUILD)/global/$(TOP).odb flow/scan.tcl $(LOAD)
+	$(call input_hash)
+$(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha256
+	@echo "flow: scan stitching"
+	IN_DB=$(BUILD)/global/$(TOP).odb $(call layout,flow/scan.tcl,$(@D))
+	@grep -h '^flow:' $(@D)/scan.log
+
+# Place in detail
+$(BUILD)/place/inputs.sha256: FORCE $(BUILD)/scan/$(TOP).odb $(FLOW_SDC) flow/place.tcl tools/hooks.tcl $(LOAD)
+	$(call input_hash)
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
+	@echo "flow: detailed placement"
+	IN_DB=$(BUILD)/scan/$(TOP).odb SCAN_CHAINS=$(BUILD)/scan/chains.tcl $(call layout,flow/place.tcl,$(@D))
+	@grep -h 'worst slack\|Design area' $(@D)/place.log
+
+# Report functional timing
+$(BUILD)/report/inputs.sha256: FORCE $(BUILD)/place/$(TOP).odb $(FUNC_SDC) flow/report.tcl tools/hooks.tcl $(LOAD)
+	$(call input_hash)
+$(BUILD)/report/timing.rpt: $(BUILD)/report/inputs.sha256
+	@echo "flow: timing report"
+	IN_DB=$(BUILD)/place/$(TOP).odb $(call layout,flow/report.tcl,$(@D))
+	@grep -h '^flow:' $(@D)/report.log
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+grid: $(BUILD)/grid/$(TOP).odb
+ir: $(BUILD)/ir/ir.rpt
+replace: $(BUILD)/replace/$(TOP).odb
+global: $(BUILD)/global/$(TOP).odb
+scan: $(BUILD)/scan/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb $(BUILD)/report/timing.rpt $(BUILD)/ir/ir.rpt
+report: $(BUILD)/report/timing.rpt
+
+# Check floorplan targets
+# CHECK_DB names another database than the placed one.
+CHECK_DB ?= $(BUILD)/place/$(TOP).odb
+check-floorplan: $(CHECK_DB)
+	@mkdir -p $(BUILD)/check
+	@IN_DB=$< FLOORPLAN_REPORT=$(BUILD)/floorplan/floorplan.rpt $(call layout,scripts/check_floorplan.tcl,$(BUILD)/check); \
+	  status=$$?; grep -h '^check' $(BUILD)/check/check_floorplan.log; exit $$status
+
+# Run flow checks
+# The flow runs through global placement and stitching, then its checks and the equivalence check.
+ci-flow: $(BUILD)/scan/$(TOP).odb
+	@echo "flow: checks after stitching"
+	@mkdir -p $(BUILD)/ci_check
+	IN_DB=$< SCAN_CHAINS=$(BUILD)/scan/chains.tcl $(call layout,flow/ci_check.tcl,$(BUILD)/ci_check) || \
+	  { grep -h '^flow:' $(BUILD)/ci_check/ci_check.log; exit 1; }
+	@grep -h '^flow:' $(BUILD)/ci_check/ci_check.log
+	@$(call equivalence,$(BUILD)/scan/$(TOP).eq.v,$(BUILD)/eqcheck)

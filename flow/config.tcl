@@ -1,0 +1,101 @@
+# Galatia-IQ flow settings
+
+set flow(top)       galatia_iq
+set flow(platform)  $::env(FLOW_HOME)/platforms/asap7
+set flow(lib_dir)   $flow(platform)/lib/NLDM
+set flow(lef_dir)   $flow(platform)/lef
+set flow(macro)     fakeram_256x64
+
+# Libraries at the slow corner
+set flow(vt_tags)   {R L SL}
+set flow(libs_slow) {}
+foreach tag $flow(vt_tags) {
+  lappend flow(libs_slow) {*}[lsort [glob $flow(lib_dir)/asap7sc7p5t_*_${tag}VT_SS_nldm_2*]]
+}
+lappend flow(libs_slow) $flow(lib_dir)/$flow(macro).lib
+set flow(tech_lef)  $flow(lef_dir)/asap7_tech_1x_201209.lef
+set flow(cell_lefs) {}
+foreach tag $flow(vt_tags) {
+  lappend flow(cell_lefs) $flow(lef_dir)/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+lappend flow(cell_lefs) $flow(lef_dir)/$flow(macro).lef
+set flow(libs_typ) {}
+foreach tag $flow(vt_tags) {
+  lappend flow(libs_typ) {*}[lsort [glob $flow(lib_dir)/asap7sc7p5t_*_${tag}VT_TT_nldm_2*]]
+}
+lappend flow(libs_typ) $flow(lib_dir)/$flow(macro).lib
+set flow(site)      asap7sc7p5t
+set flow(rc_script) $flow(platform)/setRC.tcl
+set flow(tracks)    $flow(platform)/openRoad/make_tracks.tcl
+
+# Synthesis
+# Flops are limited to those with a scan twin (DFFHQN to SDFH, DFFLQN to SDFL),
+# because the layout scripts swap them after the floorplan.
+set flow(dont_use) {
+  *x1p*_ASAP7*  {fractional-drive cells: weak and hard to reach, barred by the kit's reference flow}
+  *xp*_ASAP7*   {fractional-drive cells: weak and hard to reach, barred by the kit's reference flow}
+  DFFHQx4*      {Q output and no scan twin}
+  DFFLQx4*      {Q output and no scan twin}
+  DFFASRHQN*    {asynchronous set and reset, which no scan flop has}
+  SDF*          {scan flops are swapped in by the layout scripts}
+  ICG*          {the design gates no clock}
+  {DHL* DLL*}   {no latch in the design, lockups are placed by the layout scripts}
+}
+
+# Repair in the layout stages bars the same cells, but for the scan flops and latches
+# that the layout places and sizes itself.
+set flow(dont_use_layout) {}
+foreach {pattern reason} $flow(dont_use) {
+  if {$pattern ni {SDF* {DHL* DLL*}}} {
+    lappend flow(dont_use_layout) {*}$pattern
+  }
+}
+
+# Floorplan
+set flow(utilization)     0.46
+set flow(aspect)          1.5
+set flow(core_margin)     2.16
+set flow(die_area)        {}
+set flow(macro_channel)   10.0
+set flow(macro_halo)      1.0
+set flow(macro_top_gap)   0.0
+set flow(tap_cell)        TAPCELL_ASAP7_75t_R
+set flow(tap_distance)    25
+set flow(signal_layers)   M1-M7
+set flow(pin_layer_ns)    M5
+set flow(pin_layer_ew)    M4
+set flow(m7_reserved)     [expr {1.0 / 3.0}]
+
+# Power grid
+set flow(m1_rail_width)   0.018
+set flow(m5_strap)        {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
+set flow(m6_strap)        {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set flow(m8_strap)        {width 1.6 spacing 2.4 pitch 8.0 offset 2.0}
+set flow(m9_strap)        {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
+set flow(cut_pitch_m6_m7) 0.078
+set flow(cut_pitch_m8_m9) 0.114
+set flow(m8_m9_rc)        {M8 8.4e-3 M9 8.9e-3}
+
+# Drop estimate
+set flow(bump_pitch)      50.0
+set flow(pad_width)       16.0
+set flow(bump_offset_step) 25.0
+set flow(supply_volts)    0.7
+set flow(activity)        0.1
+
+# Scan
+set flow(scan_twins)      {DFFHQN SDFH DFFLQN SDFL}
+set flow(scan_chains)     16
+set flow(scan_groups)     4
+set flow(lockup_cell)     DLLx1_ASAP7_75t_R
+set flow(chain_tolerance) 0.02
+
+# Placement
+set flow(place_density)   0.60
+
+# Floorplan checks
+set flow(check_utilization)  0.005
+set flow(check_aspect)       0.01
+set flow(check_reserved)     0.01
+set flow(check_channel)      1.0
+set flow(check_max_util)     0.60
