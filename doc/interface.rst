@@ -52,7 +52,7 @@ Issue (east edge, ``clk``, outputs at 500 ps)
 Port               Dir    Width  Meaning
 =================  =====  =====  ==============================================
 ``iss_valid``      out    6      port issues a micro-op in this cycle
-``iss_entry``      out    6x6    entry index, 0 to 47
+``iss_entry``      out    6x6    entry index, 0 to 39
 ``iss_uop_id``     out    6x8    the micro-op's ``rn_uop_id``
 ``iss_src1_tag``   out    6x8    first source tag
 ``iss_src2_tag``   out    6x8    second source tag

@@ -3,7 +3,7 @@ Galatia-IQ specification
 
 Galatia-IQ is the integer scheduler of one server core. Each of the 64 cores
 of the processor has one instance. Rename dispatches up to four micro-ops a
-cycle into 48 entries, and the scheduler issues up to six a cycle, one on each
+cycle into 40 entries, and the scheduler issues up to six a cycle, one on each
 issue port. Micro-ops that a PC-indexed predictor marks as critical (feeding a
 load-miss chain or a branch) are issued ahead of older ones, unless an entry
 has waited past its starvation limit. The block is implemented flat in ASAP7
@@ -20,7 +20,7 @@ Parameters
 =================  =======  ===================================================
 Name               Value    Meaning
 =================  =======  ===================================================
-``ENTRIES``        48       scheduler entries, six select groups of eight
+``ENTRIES``        40       scheduler entries, five select groups of eight
 ``GROUP_SIZE``     8        entries per select group
 ``DISPATCH_WIDTH`` 4        rename slots a cycle
 ``ISSUE_PORTS``    6        issue ports, one grant each a cycle
@@ -30,8 +30,11 @@ Name               Value    Meaning
 predictor          8192x16  eight banks of 256 rows of 64 bits
 =================  =======  ===================================================
 
-``ENTRIES`` may lie between 40 and 64 in steps of ``GROUP_SIZE``. It was set
-from the first synthesis, as recorded in the run log.
+``ENTRIES`` may lie between 40 and 64 in steps of ``GROUP_SIZE``, and every
+unit follows it. The plan had 48. It was set from the first synthesis to come
+nearest the planned 50,000 cells: 69,147 cells at 48 and 59,818 at 40, so
+the block has 40 entries in five select groups, with a 40x40 dependence
+matrix. The counts are in the run log.
 
 Conventions
 -----------
@@ -72,9 +75,10 @@ the domain is still in reset in cycle *r*, and cycle *r+1* is its first
 operating cycle, starting from reset values. The fabric domain behaves the
 same on ``hclk`` with ``hresetn``.
 
-While the core domain is in reset, ``rn_ready`` is low, lookahead groups,
-training updates and load wakeups are ignored, and the issue outputs are
-zero. AHB transfers complete with an ERROR response (see *Register
+In every cycle in which the core domain is in reset, ``rn_ready`` is low
+and the issue outputs are zero (both are gated by the registered reset), and
+whatever is presented on the rename, lookahead, training and load ports is
+ignored. AHB transfers complete with an ERROR response (see *Register
 interface*). The predictor's contents are not reset; its walker clears them
 after every core reset.
 
@@ -93,8 +97,10 @@ Transfer and ``rn_ready``
 
 Slot *k* is transferred in cycle *t* when ``rn_valid[k]`` and ``rn_ready``
 are both high in cycle *t*. A group is transferred when any of its slots is.
-While ``rn_ready`` is low the inputs are ignored, and rename holds its group
-unchanged until a cycle in which ``rn_ready`` is high.
+While ``rn_ready`` is low the inputs are ignored, and rename holds the same
+micro-ops in the same slots until a cycle in which ``rn_ready`` is high. It
+keeps updating their ready bits while it holds them, because the rule for
+*R* below counts from the cycle of the transfer.
 
 ``rn_ready`` is a register output. Let *free(t)* be the number of invalid
 entries at the start of cycle *t*, and *n(t)* the number of slots
@@ -153,17 +159,17 @@ a producer through the dependence matrix. Each source of slot *k*, with tag
    ``ld_cancel[b]`` was low in the cycle after that broadcast (for a
    broadcast in *d-1*, that is cycle *d* itself). The ready bit is set and no
    dependence bit is written for this source.
-2. Otherwise the source depends on every producer with destination tag *T*
-   and a nonzero latency that is either a valid entry that has not fired and
-   does not fire in cycle *d*, or an earlier slot *i < k* of the same group
+2. Otherwise the source depends on every producer with a destination
+   (``dst_valid``), destination tag *T* and a nonzero latency that is either
+   a valid entry that has not fired and does not fire in cycle *d*, or an earlier slot *i < k* of the same group
    with ``rn_valid[i]`` and ``rn_dst_valid[i]``. The dependence bit of that
    producer's entry is written, and the ready bit is set.
 3. Otherwise the ready bit is clear, and the source waits for a load
    wakeup.
 
 The window in step 1 covers every wakeup that rename has not seen. Rename
-sets *R* for every wakeup of cycle *c-2* or earlier and may set it for later
-ones. The wakeup of a matrix producer is the cycle in which its column fires.
+sets *R* for every wakeup of cycle *c-2* or earlier, where *c* is the cycle of
+the transfer, and may set it for later ones. The wakeup of a matrix producer is the cycle in which its column fires.
 The wakeup of a load is the cycle after its broadcast, in which a cancel
 could still arrive. A new row first sees a column firing in cycle *d+1*, so
 the scheduler covers the wakeups of cycles *c-1*, *c* and *c+1*.
@@ -182,6 +188,8 @@ Tag rules for rename
 * Rename presents source tags of a latency-0 producer (a load) only when that
   load's return will be broadcast on a load-return bus.
 * Sources that a micro-op does not use are presented ready.
+* ``rn_port`` is 0 to 5. A micro-op with a nonzero latency and no destination
+  fires its column, which nothing depends on.
 
 Entries and wakeup
 ------------------
@@ -248,7 +256,7 @@ The implementation selects in two levels. The first finds, in each group of
 eight entries, the request that no other request of its group beats. The
 second drops a group winner that the winner of another group beats. Because
 "beats" (higher priority, or equal priority and older) is a total order of the
-requests of one port, the result is the same as a search over all 48.
+requests of one port, the result is the same as a search over all entries.
 
 Starvation
 ~~~~~~~~~~
@@ -282,15 +290,17 @@ For ``rn_flush`` high in cycle *f*:
 
 * the group transferred in cycle *f* and the lookahead group presented in
   cycle *f* are discarded;
-* in cycle *f+1* every ``iss_valid`` is low, no grant is made, no column
-  fires, and lookup stages L1 to L4 act as empty (they take no bank, write no
-  result and count nothing);
+* grants made in cycle *f* itself are made normally (they mark their entries
+  issued and are counted), but in cycle *f+1* every ``iss_valid`` is low, no
+  grant is made and no column fires;
+* every lookahead group presented in cycle *f* or earlier is dropped: from
+  cycle *f+1* it takes no bank, writes no result and counts nothing;
 * in cycle *f+1* every entry is released, and the grant registers, the column
   delay registers, the load wakeup history and the result table are cleared;
 * groups transferred and lookahead groups presented from cycle *f+1* on are
   taken normally;
 * the predictor's contents, the training slots, the walker, the configuration
-  and the counters are kept. FLUSH_COUNT adds one.
+  and the counters are kept. FLUSH_COUNT adds one in cycle *f+1*.
 
 ``rn_ready`` keeps following its formula.
 
@@ -349,8 +359,8 @@ chosen in this order:
 4. The training slot of the bank, if it waits for a read or a write.
 
 Every lookahead slot that wanted a bank and did not get it (to a lower slot
-or to an aged update) gets the normal class and is counted in
-CONFLICT_COUNT. With CTRL.predict_enable low no lookup takes a bank or is
+or to an aged update) gets the normal class and is counted in CONFLICT_COUNT
+in its L1 cycle. Lookups during the walker take no bank and are not counted. With CTRL.predict_enable low no lookup takes a bank or is
 counted.
 
 Result table and class delivery
@@ -376,10 +386,14 @@ that arrives after its entry has issued is dropped. The pending bit is what
 keeps a lookup from reaching an older entry of the same 3-bit sequence
 number.
 
-Rename keeps at most eight groups between lookahead and dispatch: it presents
-a lookahead group only while at most seven lookahead groups presented in
-earlier cycles have not had their dispatch group transferred in an earlier
-cycle. The L4 of a group is then always earlier than the L4 of the next group
+Both ports number their groups consecutively, modulo 8, and the dispatch
+groups follow the lookahead groups in the same order. Rename keeps at most
+eight groups between lookahead and dispatch: it presents a lookahead group
+only while at most seven lookahead groups presented in earlier cycles have
+not had their dispatch group transferred in an earlier cycle. A flush or a
+core reset ends every outstanding lookahead group. From the cycle after the
+flush, or from the first operating cycle after a reset, rename presents a new
+lookahead group for every dispatch group, and the numbering may restart. The L4 of a group is then always earlier than the L4 of the next group
 with the same number, and the table entry is never overwritten before its
 dispatch reads it.
 
@@ -389,8 +403,9 @@ Training
 Retired micro-ops train the predictor, up to two a cycle, on ``tr_valid``,
 ``tr_pc``, ``tr_load_miss`` and ``tr_branch_feed``. An update presented in
 cycle *u* is registered (T0) and is entered into its bank's training slot in
-cycle *u+1* (T1). Updates are ignored while CTRL.train_enable is low in T1.
-While the walker is active in T1 they are dropped.
+cycle *u+1* (T1). Updates are ignored, and not counted, while
+CTRL.train_enable is low in T1. Otherwise, while the walker is active in T1,
+they are dropped and counted in TRAIN_DROP_COUNT.
 
 Each bank has one training slot, in one of the states EMPTY, READ (waiting
 for a read), DATA (the read row returns) and WRITE (waiting for the write). A
@@ -453,9 +468,9 @@ request/acknowledge handshake with two-flop synchronizers.
 2. The core side performs the access in the cycle in which it first sees the
    synchronized request high while its acknowledge is low. In a cycle in
    which the core domain is in reset it performs nothing and answers ERROR.
-   It loads the response (ERROR flag and read data, held by no reset) in the
-   same cycle and raises its acknowledge one cycle later. The core side of
-   the handshake is not reset by ``rst_n``.
+   In that cycle it registers the response (ERROR flag and read data, held
+   by no reset) and its acknowledge, so both are seen together from the next
+   cycle. The core side of the handshake is not reset by ``rst_n``.
 3. The fabric side sees the synchronized acknowledge, registers the response,
    drops its request and completes the transfer. The core side drops its
    acknowledge once it sees the request low.
@@ -470,7 +485,10 @@ complete with OKAY and no wait state. ``ahb_hrdata`` is zero except in the
 cycle that completes a read with OKAY.
 
 A write takes effect in the core from the cycle after the core performs it.
-A counter that counts in the cycle of a write takes the written value.
+A counter that counts in the cycle of a write takes the written value. A read
+returns the register's value at the start of the cycle in which the core
+performs it. The fabric reset also resets the bus master, so a transfer in
+flight when ``hresetn`` asserts is abandoned and gets no response.
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -496,21 +514,28 @@ for 16 cycles of ``hclk`` and 8 of ``clk``:
 Scan and test
 -------------
 
-There are 16 scan chains in four groups of similar size, four chains a
-group, with chain lengths within 2% of each other. Groups are assigned by
-unit: group 0 holds the predictor and its SRAM banks, group 1 dispatch and
-the entry fields, group 2 the dependence matrix, and group 3 the age matrix,
-select, issue, registers and the fabric domain. Each SRAM bank, and every
-flop that drives its pins, is in group 0. A chain that crosses groups crosses
-only from a group to the next one in edge order, through a ``DLLx1`` lockup
-latch clocked by the launching group's clock, which is still high when the
-next group captures. The layout scripts swap in the scan flops after the
-floorplan and stitch the chains by location after a first global placement.
-In shift the SRAMs' chip enables are held low.
+There are 16 scan chains in four groups of similar size, with chain lengths
+within 2% of each other. The RTL assigns the groups by unit: group 0 holds
+the predictor and its SRAM banks, group 1 dispatch and the entry fields,
+group 2 the dependence matrix, and group 3 the age matrix, select, issue,
+registers and the fabric domain. These units are not of equal size (the run log gives
+their flop counts), so the layout scripts move flops of the
+larger groups onto the clock of a smaller neighbouring group until the groups
+are within 5% of each other. The flops are then ordered group by group in
+edge order (0, 1, 2, 3) and cut into 16 chains of equal length (within one
+flop). A chain that straddles two groups crosses from a group to the next one
+in edge order, never from group 3 to group 0, through a ``DLLx1`` lockup latch
+clocked by the launching group's clock, which is still high when the next
+group captures. Each SRAM bank, and every flop whose output reaches an SRAM
+pin through the lookup or training datapath, is in group 0. The configuration,
+flush and reset registers of other groups reach only the chip enable and the
+arbitration, which carry no data in shift, where the chip enable is held low.
+The layout scripts swap in the scan flops after the floorplan and stitch the
+chains by location after a first global placement.
 
-The tester must hold ``clk`` and ``hclk`` low from at least 20 ns before
-``scan_en`` changes until 20 ns after, and give capture pulses on ``clk`` or
-``hclk`` only with ``scan_en`` steady low. The clock multiplexers switch only
+The tester must hold ``clk``, ``hclk`` and the four scan clocks low from at
+least 20 ns before ``scan_en`` changes until 20 ns after, and give capture
+pulses on ``clk`` or ``hclk`` only with ``scan_en`` steady low. The clock multiplexers switch only
 while both their inputs are low, so no group sees a short pulse, and every
 flop has settled on its new input before the next edge. Shift, capture and
 shift are simulated on the final netlist with these waveforms.
@@ -524,9 +549,14 @@ standard-cell area after scan replacement plus the macro area, over the core
 area. The outline is derived from the first synthesis and frozen at RTL
 freeze.
 
-The eight macros (16.72 x 42 um each, pins on one short side on M4) stand in a
-row along the north edge, unrotated, in four pairs whose pin edges face each
-other across a channel. The crossbar, the lookup pipeline and the training
+The eight macros (16.72 x 42 um each, with their 139 signal pins on M4 along
+one 42 um side) stand in a row along the north edge, unrotated, in four
+pairs, the left one of each pair mirrored so that the pin edges face each
+other across a vertical channel. Each channel takes 278 pins, which on M3, M5
+and the free two thirds of M7 need about 10 um, so the row is 8 x 16.72 +
+4 x 10 = 174 um wide before the gaps between pairs. The outline width is
+the square root of 1.5 times the cell and macro area over 0.46, so the row
+fits at about 4,500 um2 of standard cells and more. The crossbar, the lookup pipeline and the training
 slots sit in a strip just south of the row. Rename and lookahead pins are
 spread along the north edge and route over the macros on M5 and M6. The
 dispatch logic lies under the crossbar strip, the entries with their
@@ -538,7 +568,8 @@ use the west edge.
 Signals route on M1 to M7. The core's result buses cross the block on M7, so
 a third of the M7 tracks is kept free as vertical routing blockages spread
 evenly across the width; the abstract leaves them open. M8 and M9 carry power
-only.
+only. The power vias from M6 up to M8 stand only outside the reserved M7
+bands.
 
 Power grid
 ~~~~~~~~~~
@@ -550,7 +581,8 @@ and from row to row, so each rail has one bump in every 50 x 100 um of area.
 Each bump is modelled as source points on the M9 straps under a pad no wider
 than 20 um. The block does not choose the array's offset, so both the
 functional and the shift analyses are run at the offsets that give the worst
-drop. For IR analysis each predictor bank counts 2.5 mW when accessed every
+drop, and the M9 straps of each rail repeat at most every 16 um, so that a
+pad covers a strap of its rail at any offset. For IR analysis each predictor bank counts 2.5 mW when accessed every
 cycle; its Liberty view gives 2 x 1.345 pJ x 0.9 GHz + 0.13 mW = 2.55 mW with
 its clock ungated, which covers that figure.
 
@@ -558,20 +590,32 @@ Budgets
 -------
 
 At the slow corner the wakeup-select loop has 1,111 ps less 35 ps of
-uncertainty, the 5% derate, clock-to-output and setup, about 920 ps. The plan
-gives about 120 ps to the column broadcast, 100 ps to the 48-input ready AND,
+uncertainty, 56 ps of derate, about 100 ps of clock-to-output and 30 ps of
+setup, about 890 ps. The loop runs from registers of groups 1 and 2 to the
+grant registers of group 3, so the four group trees are balanced at their
+roots to within 20 ps at both corners. The plan
+gives about 120 ps to the column broadcast, 100 ps to the ready AND over all columns,
 80 ps to the first select level, 120 ps to the second and 150 ps to the
 grant's return. Rename inputs arrive at 440 ps and leave about 600 ps to a
 register near the north pins. Load tags arrive at 610 ps and are registered
 before the compare. ``ld_cancel`` also arrives at 610 ps and goes straight to
 the ready bits, about 400 ps. Training inputs arrive at 550 ps and are
-registered at the west edge. Issue outputs must leave by 1,111 - 35 - 500 =
-576 ps after the clock, which leaves about 550 ps after the grant register for
-the output multiplexer and the wire to the east edge. The AHB-Lite ports have
+registered at the west edge. Port budgets count from the mean clock arrival at the registers, so the
+tree's latency is not charged to them. Issue outputs must leave by
+1,111 - 35 - 500 = 576 ps after that arrival. Less about 100 ps of
+clock-to-output and 30 ps of derate, that leaves about 450 ps for the 40-to-1
+output multiplexer of six ports of 39 bits and the wire to the east edge, so
+the multiplexer is a two-level tree placed toward the east edge. Hold budgets
+(the minimum input and output delays) are 0 on every port. The AHB-Lite ports have
 1,250 ps both ways of the 2,500 ps ``hclk`` period.
 
 The IR limit of 3% at 1.25 times the full-issue workload's power is held as
 2.4% at the workload's power, because static drop scales with current.
+
+The SRAM's Liberty view is characterized at one typical condition (0.7 V,
+25 C) with a flat 218 ps clock-to-output and 50 ps setup and hold, and the
+sign-off timing applies it at both corners with a 10% derate. Every figure on
+a path to or from a bank, and the bank power, is therefore an estimate.
 
 Verification
 ------------

@@ -72,7 +72,7 @@ module galatia_iq (
   output logic [15:0]  scan_out
 );
 
-  localparam int ENTRIES = 48;
+  localparam int ENTRIES = 40;
 
   logic                  clk_group0;
   logic                  clk_group1;

@@ -1,7 +1,7 @@
 // Age matrix
 
 module iq_age_matrix #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 40
 ) (
   input  logic                              clk,
   input  logic [ENTRIES-1:0]                write_enable,

@@ -1,7 +1,7 @@
 // Dispatch stages D0 and D1
 
 module iq_dispatch #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 40
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

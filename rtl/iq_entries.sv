@@ -1,7 +1,7 @@
 // Scheduler entries
 
 module iq_entries #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 40
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

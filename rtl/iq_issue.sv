@@ -1,7 +1,7 @@
 // Issue output multiplexers
 
 module iq_issue #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 40
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

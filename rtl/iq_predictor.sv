@@ -3,7 +3,7 @@
 // The predictor does not depend on ENTRIES, which the top passes to every
 // core unit.
 /* verilator lint_off UNUSEDPARAM */
-module iq_predictor #(parameter int ENTRIES = 48) (
+module iq_predictor #(parameter int ENTRIES = 40) (
 /* verilator lint_on UNUSEDPARAM */
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // Issue select
 
 module iq_select #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 40
 ) (
   input  logic                              clk,
   input  logic                              rst_n,

@@ -1,7 +1,7 @@
 // Wakeup dependence matrix
 
 module iq_wakeup_matrix #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 40
 ) (
   input  logic                   clk,
   input  logic                   flush,

@@ -1,0 +1,240 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in
+it and got only the requirements and the plan. Each row is a fault that they
+showed with a failing case, the change made to the specification, and the
+test or run that covers it. The bench runs are named by their plusargs
+(``test=window`` and so on). A cover marked *open* is not built yet and is
+listed in the README.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - Dispatch wakeup window one cycle short. A latency-1 producer granted
+       in c-2 fires in c-1 and is released in c, so its consumer presented
+       in c gets neither a matrix bit nor a ready bit and never issues.
+     - high
+     - D1 covers the wakeups of c-1, c and c+1. A producer that fires in D1
+       sets the source ready. Entries are held two cycles after firing so
+       that D1 finds them by their stored tag.
+     - ``test=window``
+   * - A stalled lookahead group held back dispatch. A group with a taken
+       branch conflicts for three of eight banks, so dispatch fell to about
+       2.9 a cycle.
+     - high
+     - The lookahead port never stalls. The lower slot wins a bank, and the
+       loser gets the normal class and is counted.
+     - ``test=workload`` (taken branches sharing banks, 4.0 a cycle)
+   * - Static IR over the limit at the macro band: the eight banks put
+       20 mW into a band of about 199 x 42 um, 2.4 W/mm2, against about
+       1.4 W/mm2 that one source point a bump can hold at 2.4%.
+     - high
+     - Bumps modelled as points on the M9 straps under a pad no wider than
+       20 um, a denser grid over the macros, and a drop estimate at the
+       floorplan.
+     - floorplan drop estimate in the run log; sign-off ``ir``
+   * - Class lost when L4 and D1 of the same group meet: D1 reads the table
+       before L4 writes it, and L4 finds no entry yet.
+     - medium
+     - L4 forwards its class into a group in D1 with the same sequence
+       number.
+     - ``test=predictor`` (lead sweep from 0 to 8 groups)
+   * - Training starved by lookups: a four-instruction loop looks up banks
+       0 to 3 every cycle and its updates never get a free bank cycle.
+     - medium
+     - Updates merge by row, unchanged rows are not written, an update that
+       has waited 16 cycles takes its bank ahead of a lookup, and drops are
+       counted.
+     - ``test=training`` (tight loop becomes critical; drop rate at full
+       rate)
+   * - Bank power counted twice: the limits added 2.5 mW to each bank on top
+       of its Liberty view, which already gives 2.55 mW.
+     - medium
+     - The added macro power is removed. Bank clocks stay ungated so that the
+       Liberty figure stands.
+     - macro power in the sign-off power report, open
+   * - Scan clock edges coincided: with 50% duty each falling edge landed on
+       another group's rising edge.
+     - medium
+     - Each scan clock is high for 3.75 ns, so the eight edges of a shift
+       cycle are 1.25 ns apart.
+     - shift constraints; scan shift simulation on the final netlist, open
+   * - Reset of one domain during a register transfer: ``hresetn`` after the
+       request rose cleared address and data while the core used them, and
+       ``rst_n`` could clear the acknowledge so that the fabric returned
+       cleared data with OKAY.
+     - medium
+     - No reset changes the held address, data or response. The core side of
+       the handshake is not reset, answers ERROR while its domain is in
+       reset, and its acknowledge carries that status.
+     - ``test=resets`` (each reset in each cycle of a read and a write)
+   * - Shift hold behind clock gates never repaired, because with
+       ``scan_en`` held at 1 the timer passes no edge through a gate whose
+       test enable is 1.
+     - medium
+     - The flow's constraints leave ``scan_en`` free with the functional and
+       scan clocks exclusive behind the multiplexers. Only the sign-off modes
+       hold ``scan_en``.
+     - shift hold at the fast corner in sign-off, open
+   * - The cell ceiling of 100,000 with the size check's ratio of 1.5 lets
+       synthesis reach 150,000 cells.
+     - low
+     - Not taken. The ceiling is twice the plan because settings alone move
+       the count by half. ``ENTRIES`` is set from the first synthesis to come
+       nearest 50,000 cells.
+     - first synthesis count in the run log
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - A wakeup pending at a flush fires into the entry's next occupant. A
+       latency-3 producer in entry 5 granted in cycle 10 fires in 13. With a
+       flush in 10, a new producer takes entry 5 in 12, its consumer gets bit
+       5, and the old pulse wakes the consumer before its producer issues.
+     - high
+     - A flush clears the grant registers, the column delay registers and
+       the load wakeup history as well as the entries. The load unit
+       broadcasts no return of a discarded load after the flush.
+     - ``test=flush`` (flush at each delay stage with immediate entry and
+       tag reuse)
+   * - The 3-bit sequence number lets a new lookup overwrite the class of an
+       older entry still waiting: group 8 carries number 0 again, and its L4
+       matched group 0's entries.
+     - high
+     - Each entry has a class pending bit, set at dispatch only when its
+       class is not yet known and cleared by the first L4 write. L4 writes
+       only pending entries.
+     - ``test=starve`` (entries that outlive eight groups)
+   * - Rename cannot gate ``rn_valid`` with ``rn_ready`` of the same cycle
+       within the port budgets (``rn_ready`` may leave at 576 ps, ``rn_valid``
+       must arrive by 440 ps), and a testbench that never drives
+       ``rn_valid`` with ``rn_ready`` low lets RTL that accepts on
+       ``rn_valid`` alone pass.
+     - high
+     - A transfer is ``rn_valid`` with ``rn_ready`` high at the edge, and
+       rename holds the group otherwise. ``rn_ready`` is a register, computed
+       a cycle ahead by a formula that guarantees room.
+     - every run drives held groups while ``rn_ready`` is low
+   * - ``scan_en`` switches the clock multiplexers with no rule that the
+       functional clocks are stopped, so a multiplexer can give a short
+       pulse and flops see ``scan_en`` change at different times.
+     - medium
+     - The tester holds ``clk`` and ``hclk`` low from 20 ns before until
+       20 ns after each ``scan_en`` change, and pulses capture only with
+       ``scan_en`` steady.
+     - shift, capture and shift simulation on the final netlist, open
+   * - The IR model had twice the bumps of a 50 um array, at positions that
+       the block chose.
+     - medium
+     - One 50 um array with VDD and VSS alternating, analysed at the worst
+       offset of the array over the block in both modes.
+     - floorplan drop estimate over offsets; sign-off ``ir``; shift IR, open
+
+Review of the specification
+---------------------------
+
+The specification that replaced the plan was reviewed the same way, by a
+reader who got only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - A group held while ``rn_ready`` is low misses its producer's wakeup.
+       A latency-1 producer granted in 10 fires in 11 and is free from 14. A
+       consumer first presented in 12 with R = 0 and transferred in 13 finds
+       nothing in its D1 window (cycle 14) and waits for a load forever.
+     - high
+     - *R* counts from the cycle of the transfer, and rename keeps updating
+       the ready bits of a held group.
+     - every run holds groups while ``rn_ready`` is low
+   * - Scan groups by unit are about 1,700, 2,950, 2,350 and 1,850 flops, so
+       four chains a group cannot be within 2%.
+     - high
+     - The layout scripts move flops between neighbouring groups to within
+       5%, and the 16 chains are cut at equal lengths across the group order
+       with lockup latches where they cross.
+     - floorplan and scan check in CI; scan shift simulation, open
+   * - Unnumbered sequence: lookahead groups 0, 2, 4, 6, 0 meet the
+       eight-outstanding rule, and an L4 and an L0 of number 0 fall in one
+       cycle.
+     - medium
+     - Both ports number groups consecutively modulo 8.
+     - testbench assertion in every run
+   * - After a flush or a reset, lookahead groups without a dispatch stay
+       outstanding, and a dispatch without a new lookahead stays pending
+       until an unrelated L4 of the same number writes it.
+     - medium
+     - A flush or a core reset ends every outstanding lookahead group, and
+       rename presents a new lookahead group for every later dispatch group.
+     - ``test=flush``, ``test=resets``
+   * - The scan clocks together are always high somewhere in a 10 ns period,
+       so ``scan_en`` changing with only ``clk`` and ``hclk`` stopped gives an
+       out-of-order edge.
+     - medium
+     - All six clocks are held low from 20 ns before to 20 ns after each
+       ``scan_en`` change.
+     - shift, capture and shift simulation on the final netlist, open
+   * - The issue-output budget ignored clock-to-output and derate.
+     - medium
+     - Budgets count from the mean arrival. About 450 ps remain for a
+       two-level multiplexer placed toward the east edge.
+     - sign-off ``slack`` on ``iss_*``
+   * - The loop budget has no allowance for skew between the four group
+       trees.
+     - medium
+     - The group trees are balanced at their roots to within 20 ps at both
+       corners.
+     - the clock script's spread report, open
+   * - M9 straps farther apart than a pad leave a bump with no strap of its
+       rail at some offsets.
+     - medium
+     - The M9 straps of each rail repeat at most every 16 um.
+     - floorplan check; drop estimate over offsets
+   * - The SRAM view is typical-only and flat, which the plan did not say.
+     - low
+     - Stated, with the 10% derate. Figures on bank paths are estimates.
+     - the README's table marks them
+   * - The macro pins are on a 42 um side, not a short side, and the row
+       width was not derived.
+     - low
+     - Corrected, with the channel width (about 10 um) and the row width.
+     - floorplan check of macro orientation
+   * - The loop budget of about 920 ps left out clock-to-output and setup.
+     - low
+     - Corrected to about 890 ps.
+     - placed timing in the run log
+   * - Power vias from M6 to M8 would land in the reserved M7 bands.
+     - low
+     - The via stacks stand only outside the bands.
+     - floorplan check of the M7 reservation
+
+The reader also listed points that two engineers could build differently.
+Each was settled in the specification: outputs gated by the registered reset
+in every reset cycle, lookahead groups dropped by a flush, conflicts counted
+in L1, walker drops counted and disabled training not, FLUSH_COUNT in the
+cycle after the flush, grants of the flush cycle made normally, no chain from
+group 3 to group 0, hold budgets of 0, a read returning the value at the start
+of the access cycle, an abandoned transfer at ``hresetn``, ``rn_port`` of 0 to
+5 only, and the group of the flops that reach the SRAM pins.
