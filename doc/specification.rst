@@ -103,16 +103,21 @@ keeps updating their ready bits while it holds them, because the rule for
 *R* below counts from the cycle of the transfer.
 
 ``rn_ready`` is a register output. Let *free(t)* be the number of invalid
-entries at the start of cycle *t*, and *n(t)* the number of slots
-transferred in cycle *t-1* (a group discarded by a flush counts too). Then
-``rn_ready`` in cycle *t+1* is high exactly when the core domain is not in
-reset in cycle *t* and
+entries at the start of cycle *t*, *rel(t)* the number of entries released
+at the end of cycle *t* (a flush aside), *n(t)* the number of slots
+transferred in cycle *t-1* (a group discarded by a flush counts too), and
+*x(t)* the number of slots transferred in cycle *t*. Then ``rn_ready`` in
+cycle *t+1* is high exactly when the core domain is not in reset in cycle *t*
+and
 
-    *free(t)* - *n(t)* - 4 x ``rn_ready``\ (*t*) >= 4.
+    *free(t)* + *rel(t)* - *n(t)* - *x(t)* >= 4.
 
-``rn_ready`` is therefore low in the first operating cycle after a reset and
-high from the second. The formula guarantees four free entries for a group
-transferred in any cycle with ``rn_ready`` high.
+The entries free at the start of *t+1* are at least *free(t)* + *rel(t)* -
+*n(t)*, and the group of cycle *t* takes *x(t)* of them in its D1, so the
+formula guarantees four free entries for a group transferred in any cycle
+with ``rn_ready`` high. *x(t)* comes from the pins, so the comparison is made
+for each of its five values ahead of their arrival. ``rn_ready`` is low in the
+first operating cycle after a reset and high from the second.
 
 Pipeline
 ~~~~~~~~

@@ -104,6 +104,7 @@ module galatia_iq (
   logic [7:0]            l4_class;
 
   logic [ENTRIES-1:0]    entry_valid;
+  logic [ENTRIES-1:0]    entry_releasing;
   logic [ENTRIES-1:0]    entry_producer;
   logic [ENTRIES-1:0]    entry_fired;
   logic [ENTRIES-1:0]    operands_ready;
@@ -240,6 +241,7 @@ module galatia_iq (
     .ld_wake_tag     (ld_wake_tag),
     .ld_cancel       (ld_cancel),
     .entry_valid     (entry_valid),
+    .entry_releasing (entry_releasing),
     .entry_producer  (entry_producer),
     .entry_fired     (entry_fired),
     .entry_dst_tag   (entry_dst_tag),
@@ -296,6 +298,7 @@ module galatia_iq (
     .request         (request),
     .grant           (grant),
     .valid           (entry_valid),
+    .releasing       (entry_releasing),
     .producer        (entry_producer),
     .fired           (entry_fired),
     .operands_ready  (operands_ready),

@@ -25,6 +25,7 @@ module iq_dispatch #(
   input  logic [1:0]            ld_cancel,
 
   input  logic [ENTRIES-1:0]    entry_valid,
+  input  logic [ENTRIES-1:0]    entry_releasing,
   input  logic [ENTRIES-1:0]    entry_producer,
   input  logic [ENTRIES-1:0]    entry_fired,
   input  logic [8*ENTRIES-1:0]  entry_dst_tag,
@@ -67,6 +68,10 @@ module iq_dispatch #(
   logic [ENTRIES-1:0]             free;
   logic [3:0]                     group_free [GROUPS];
   logic [6:0]                     free_count;
+  logic [6:0]                     release_count;
+  logic [6:0]                     room;
+  logic [SLOTS:0]                 room_for;
+  logic [2:0]                     now_count;
   logic [2:0]                     taken_count;
   logic [3:0]                     span [LEVELS+1][ENTRIES];
   logic [3:0]                     below [ENTRIES];
@@ -106,15 +111,26 @@ module iq_dispatch #(
     d1_seq <= rn_seq;
   end
 
-  // Keep room for the group in D1 and for one more that may be taken now.
-  // A group discarded by a flush still counts, as its entries are not known
-  // to be free yet.
+  // Keep room for the group in D1, the group taken now and four more. The
+  // slots taken now come from the pins, so the count of room is compared
+  // with each possible number of them ahead of the pins' arrival.
+  always_comb begin
+    room = free_count + release_count - 7'(taken_count);
+    for (int k = 0; k <= SLOTS; k++) begin
+      room_for[k] = room >= 7'(k + 4);
+    end
+    now_count = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      now_count = now_count + 3'(rn_valid[k] & rn_ready);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       rn_ready_q <= 1'b0;
       flush_q <= 1'b0;
     end else begin
-      rn_ready_q <= free_count >= 7'(taken_count) + (rn_ready ? 7'd8 : 7'd4);
+      rn_ready_q <= room_for[now_count];
       flush_q <= rn_flush;
     end
   end
@@ -155,6 +171,10 @@ module iq_dispatch #(
         group_free[g] = group_free[g] + 4'(free[GROUP_SIZE*g + i]);
       end
       free_count = free_count + 7'(group_free[g]);
+    end
+    release_count = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      release_count = release_count + 7'(entry_releasing[e]);
     end
     taken_count = '0;
     dispatch_inc = '0;

@@ -38,6 +38,7 @@ module iq_entries #(
   input  logic [ENTRIES-1:0]    grant,
 
   output logic [ENTRIES-1:0]    valid,
+  output logic [ENTRIES-1:0]    releasing,
   output logic [ENTRIES-1:0]    producer,
   output logic [ENTRIES-1:0]    fired,
   output logic [ENTRIES-1:0]    operands_ready,
@@ -81,7 +82,7 @@ module iq_entries #(
     logic [1:0]  class_q;
     logic        pending_q;
     logic [5:0]  count_q;
-    logic        releasing;
+    logic        release_now;
     logic [1:0]  src1_match;
     logic [1:0]  src2_match;
     logic        src1_woken;
@@ -92,14 +93,14 @@ module iq_entries #(
 
     // Release a load the cycle after its grant, and any other entry two
     // cycles after its column fired, so that D1 can still find it by tag.
-    assign releasing = held_q || (issued_q && latency_q == 2'd0);
+    assign release_now = held_q || (issued_q && latency_q == 2'd0);
 
     always_ff @(posedge clk) begin
       if (!rst_q || flush) begin
         valid_q <= 1'b0;
       end else if (write_enable[e]) begin
         valid_q <= 1'b1;
-      end else if (releasing) begin
+      end else if (release_now) begin
         valid_q <= 1'b0;
       end
     end
@@ -174,6 +175,7 @@ module iq_entries #(
 
     // drive the entry state
     assign valid[e] = valid_q;
+    assign releasing[e] = valid_q && release_now;
     assign producer[e] = valid_q && dst_valid_q && latency_q != 2'd0;
     assign fired[e] = fired_q;
     assign operands_ready[e] = valid_q && !issued_q && src1_ready_q && src2_ready_q && !flush;
