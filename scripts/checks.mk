@@ -1,0 +1,72 @@
+# Project checks
+
+include tools/sim.mk
+
+CHECKS_DIR    ?= build/checks
+CHECK_THREADS ?= 4
+SIM_THREADS    = $(CHECK_THREADS)
+CHECK_TIMEOUT ?= 1800
+SCAN_NETLIST  ?= $(BUILD)/scan/$(TOP).v
+SCAN_CHAINS   ?= $(BUILD)/scan/chains.tcl
+SLVT_DESIGN   ?= $(BUILD)/place/$(TOP).def
+IR_DB         ?= $(BUILD)/place/$(TOP).odb
+SHIFT_SDC     ?= constraints/shift.sdc
+LIMITS        ?= signoff/$(TOP).limits.toml
+NEGATIVE_DIR   = $(CHECKS_DIR)/negative
+
+CHECKS := check-scan-shift check-reset-x check-slvt check-ir-shift
+.PHONY: checks check-negative $(CHECKS)
+
+checks: $(CHECKS)
+
+# Shift through the chains
+check-scan-shift:
+	@echo "check: scan shift, capture and shift on $(SCAN_NETLIST)"
+	SIMULATOR='$(SIMULATOR)' python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(CHECKS_DIR)/scan_shift --timeout $(CHECK_TIMEOUT)
+
+# Look for unknown outputs after reset
+check-reset-x:
+	@echo "check: outputs after reset on $(SCAN_NETLIST)"
+	SIMULATOR='$(SIMULATOR)' python3 scripts/reset_x.py --netlist $(SCAN_NETLIST) --out $(CHECKS_DIR)/reset_x \
+	  --timeout $(CHECK_TIMEOUT)
+
+# Count SLVT cells
+check-slvt:
+	@echo "check: SLVT share of $(SLVT_DESIGN)"
+	python3 scripts/slvt_share.py $(SLVT_DESIGN)
+
+# Estimate drop in shift
+# The session prints its own verdict. One that ends with an error or without a verdict fails.
+check-ir-shift: THREADS = $(CHECK_THREADS)
+check-ir-shift: export IN_DB = $(IR_DB)
+check-ir-shift: export SHIFT_SDC := $(SHIFT_SDC)
+check-ir-shift: export SCAN_CHAINS := $(SCAN_CHAINS)
+check-ir-shift: export LIMITS := $(LIMITS)
+check-ir-shift:
+	@echo "check: shift-mode drop on $(IR_DB)"
+	@mkdir -p $(CHECKS_DIR)/ir_shift
+	@timeout $(CHECK_TIMEOUT) sh -c '$(call layout,scripts/ir_shift.tcl,$(CHECKS_DIR)/ir_shift)'; status=$$?; \
+	  log=$(CHECKS_DIR)/ir_shift/ir_shift.log; \
+	  grep -h '^ir_shift:\|^PASS\|^FAIL' $$log 2>/dev/null; \
+	  if ! grep -q '^PASS\|^FAIL' $$log 2>/dev/null; then \
+	    echo "FAIL ir_shift (the session ended with status $$status and no verdict)"; status=1; fi; \
+	  exit $$status
+
+# Fail on bad inputs
+# Each check must fail, with its verdict line, on an input made to break it.
+define expect_failure
+	@echo "check: $(1) on a bad input"
+	@mkdir -p $(NEGATIVE_DIR)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) $(2) CHECKS_DIR=$(NEGATIVE_DIR) > $(NEGATIVE_DIR)/$(1).log 2>&1; then \
+	  cat $(NEGATIVE_DIR)/$(1).log; echo "check: $(1) passed a bad input"; exit 1; fi; \
+	  grep -h '^FAIL' $(NEGATIVE_DIR)/$(1).log || { cat $(NEGATIVE_DIR)/$(1).log; echo "check: $(1) gave no verdict"; exit 1; }
+endef
+
+check-negative:
+	python3 scripts/netlist_edit.py $(SCAN_NETLIST) tests/cases/scan_bypass.edit $(NEGATIVE_DIR)/scan_bypass.v
+	$(call expect_failure,check-scan-shift,SCAN_NETLIST=$(NEGATIVE_DIR)/scan_bypass.v)
+	python3 scripts/netlist_edit.py $(SCAN_NETLIST) tests/cases/fabric_reset_tied.edit $(NEGATIVE_DIR)/fabric_reset_tied.v
+	$(call expect_failure,check-reset-x,SCAN_NETLIST=$(NEGATIVE_DIR)/fabric_reset_tied.v)
+	$(call expect_failure,check-slvt,SLVT_DESIGN=tests/cases/slvt_heavy.v)
+	$(call expect_failure,check-ir-shift,IR_DB=$(BUILD)/grid/$(TOP).odb)
