@@ -9,3 +9,23 @@ proc hook_session {} {
 proc hook_report {} {
   report_failing_paths -format tsv -max_count 100 -file $::stage_dir/failing_paths.tsv
 }
+
+# Build clock trees
+# The limits on slew and skew are options of laypnr's own.
+proc hook_clock_tree {} {
+  global flow
+  clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
+    -max_slew $flow(clock_slew) -max_skew $flow(clock_skew) -apply_ndr none
+}
+
+# Repair on extracted wires
+proc hook_routed_repair {} {
+  global flow
+  repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $flow(hold_margin) \
+    -extract_args "-ext_model_file $flow(platform)/rcx_patterns.rules"
+}
+
+# Count router violations
+proc hook_route_check {} {
+  detailed_route -check_only -output_drc $::stage_dir/drc.rpt
+}
