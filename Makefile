@@ -11,8 +11,8 @@ export THREADS FLOW_SDC FUNC_SDC
 
 include tools/tools.mk
 
-STAGES := synth floorplan grid ir replace global scan place report
-.PHONY: $(STAGES) ci-flow check-floorplan FORCE
+STAGES := synth floorplan grid ir replace global scan place report cts route final
+.PHONY: $(STAGES) picture ci-flow check-floorplan clock-spread FORCE
 .DELETE_ON_ERROR:
 
 # Hash stage inputs
@@ -97,6 +97,51 @@ $(BUILD)/report/timing.rpt: $(BUILD)/report/inputs.sha256
 	IN_DB=$(BUILD)/place/$(TOP).odb $(call layout,flow/report.tcl,$(@D))
 	@grep -h '^flow:' $(@D)/report.log
 
+# Build clock trees and repair
+$(BUILD)/cts/inputs.sha256: FORCE $(BUILD)/place/$(TOP).odb $(FLOW_SDC) flow/cts.tcl tools/hooks.tcl $(LOAD)
+	$(call input_hash)
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
+	@echo "flow: clock tree and repair"
+	IN_DB=$(BUILD)/place/$(TOP).odb SCAN_CHAINS=$(BUILD)/scan/chains.tcl $(call layout,flow/cts.tcl,$(@D))
+	@grep -h '^flow:\|worst slack\|Design area' $(@D)/cts.log
+
+# Route
+$(BUILD)/route/inputs.sha256: FORCE $(BUILD)/cts/$(TOP).odb $(FLOW_SDC) flow/route.tcl tools/hooks.tcl $(LOAD)
+	$(call input_hash)
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
+	@echo "flow: routing"
+	IN_DB=$(BUILD)/cts/$(TOP).odb SCAN_CHAINS=$(BUILD)/scan/chains.tcl $(call layout,flow/route.tcl,$(@D))
+	@grep -h '^flow:\|worst slack\|overflow' $(@D)/route.log
+
+# Write final views
+FINAL := $(BUILD)/final
+$(FINAL)/inputs.sha256: FORCE $(BUILD)/route/$(TOP).odb flow/final.tcl flow/timing.tcl scripts/def_to_gds.py $(LOAD)
+	$(call input_hash)
+$(FINAL)/$(TOP).gds: $(FINAL)/inputs.sha256
+	@echo "flow: final views"
+	IN_DB=$(BUILD)/route/$(TOP).odb $(call layout,flow/final.tcl,$(@D))
+	@grep -h '^flow:' $(@D)/final.log
+	$(PYTHON_EXE) scripts/def_to_gds.py $(@D)/$(TOP).def $(@D)/unchecked.gds > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep -h '^gds' $(@D)/gds.log
+	@mv $(@D)/unchecked.gds $@
+
+# Time each mode and corner
+# The final views are timed in the sign-off modes, one corner a session.
+MODES := func shift
+$(FINAL)/timing_%.rpt: $(FINAL)/$(TOP).gds flow/timing.tcl $(FUNC_SDC) constraints/shift.sdc
+	@mkdir -p $(@D)/timing_$*
+	@for mode in $(MODES); do \
+	  echo "flow: final timing, $$mode mode, $* corner"; \
+	  IN_DB=$(FINAL)/$(TOP).odb CORNER=$* TIMING_SDC=constraints/$$mode.sdc SCAN_CHAINS=$(BUILD)/scan/chains.tcl \
+	    $(call layout,flow/timing.tcl,$(@D)/timing_$*) || exit 1; \
+	  grep -h '^flow:' $(@D)/timing_$*/timing.log; \
+	done
+	@cat $(@D)/timing_$*/timing_*_$*.rpt > $@
+
+# Draw the layout
+runs/layout.png: $(FINAL)/$(TOP).gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL)/$(TOP).def $@
+
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 grid: $(BUILD)/grid/$(TOP).odb
@@ -106,6 +151,10 @@ global: $(BUILD)/global/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb $(BUILD)/report/timing.rpt $(BUILD)/ir/ir.rpt
 report: $(BUILD)/report/timing.rpt
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+final: $(FINAL)/$(TOP).gds $(FINAL)/timing_slow.rpt $(FINAL)/timing_fast.rpt
+picture: runs/layout.png
 
 # Check floorplan targets
 # CHECK_DB names another database than the placed one.
@@ -124,3 +173,13 @@ ci-flow: $(BUILD)/scan/$(TOP).odb
 	  { grep -h '^flow:' $(BUILD)/ci_check/ci_check.log; exit 1; }
 	@grep -h '^flow:' $(BUILD)/ci_check/ci_check.log
 	@$(call equivalence,$(BUILD)/scan/$(TOP).eq.v,$(BUILD)/eqcheck)
+
+# Check clock group spread
+# SPREAD_DB names another database than the one after the tree.
+SPREAD_DB ?= $(BUILD)/cts/$(TOP).odb
+clock-spread: $(SPREAD_DB)
+	@mkdir -p $(BUILD)/clock
+	@for corner in slow fast; do \
+	  IN_DB=$< CORNER=$$corner $(call layout,scripts/clock_spread.tcl,$(BUILD)/clock); status=$$?; \
+	  grep -h '^clock' $(BUILD)/clock/clock_spread.log; [ $$status -eq 0 ] || exit $$status; \
+	done

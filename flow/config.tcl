@@ -24,6 +24,21 @@ foreach tag $flow(vt_tags) {
   lappend flow(libs_typ) {*}[lsort [glob $flow(lib_dir)/asap7sc7p5t_*_${tag}VT_TT_nldm_2*]]
 }
 lappend flow(libs_typ) $flow(lib_dir)/$flow(macro).lib
+
+# Libraries at the fast corner
+# The kit ships two issues of the SIMPLE cells at FF, so only the one that matches the SS
+# issue is read. The macro has one typical view, which serves both corners under the
+# constraints' derate.
+set flow(libs_fast) {}
+foreach tag $flow(vt_tags) {
+  foreach lib [lsort [glob $flow(lib_dir)/asap7sc7p5t_*_${tag}VT_FF_nldm_2*]] {
+    if {![string match *_250407* $lib]} {
+      lappend flow(libs_fast) $lib
+    }
+  }
+}
+lappend flow(libs_fast) $flow(lib_dir)/$flow(macro).lib
+set flow(corners)   {slow fast}
 set flow(site)      asap7sc7p5t
 set flow(rc_script) $flow(platform)/setRC.tcl
 set flow(tracks)    $flow(platform)/openRoad/make_tracks.tcl
@@ -61,7 +76,7 @@ set flow(macro_halo)      1.0
 set flow(macro_top_gap)   0.0
 set flow(tap_cell)        TAPCELL_ASAP7_75t_R
 set flow(tap_distance)    25
-set flow(signal_layers)   M1-M7
+set flow(signal_layers)   M2-M7
 set flow(pin_layer_ns)    M5
 set flow(pin_layer_ew)    M4
 set flow(m7_reserved)     [expr {1.0 / 3.0}]
@@ -89,9 +104,33 @@ set flow(scan_chains)     16
 set flow(scan_groups)     4
 set flow(lockup_cell)     DLLx1_ASAP7_75t_R
 set flow(chain_tolerance) 0.02
+set flow(group_tolerance) 0.05
 
 # Placement
 set flow(place_density)   0.60
+
+# Clock tree
+# Trees are built to 60 ps at the slow corner, which leaves the clock pins well under 60 ps
+# at the typical corner. Clock wires are estimated on M5, which the router gives them.
+set flow(clock_slew)        60
+set flow(clock_skew)        15
+set flow(clock_wire_layer)  M5
+set flow(clock_buffers)     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set flow(group_spread)      20
+set flow(bank_clock_buffer) BUFx6f_ASAP7_75t_SL
+
+# Timing repair
+set flow(setup_margin)      5
+set flow(hold_margin)       10
+set flow(scan_branch_buffer) BUFx2_ASAP7_75t_R
+
+# Routing
+set flow(filler_cells)      {}
+foreach tag {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend flow(filler_cells) ${cell}_ASAP7_75t_$tag
+  }
+}
 
 # Floorplan checks
 set flow(check_utilization)  0.005

@@ -18,6 +18,32 @@ proc read_libraries {{corner slow}} {
   set_dont_use $flow(dont_use_layout)
 }
 
+# Read both corners
+proc read_corner_libraries {} {
+  global flow
+  read_lef $flow(tech_lef)
+  foreach lef $flow(cell_lefs) {
+    read_lef $lef
+  }
+  define_corners {*}$flow(corners)
+  foreach corner $flow(corners) {
+    foreach lib $flow(libs_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use $flow(dont_use_layout)
+}
+
+# Read constraints after the tree
+# The group and fabric clocks stand on the multiplexer outputs only once the tree exists.
+proc read_built_constraints {sdc} {
+  global flow
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $flow(clock_wire_layer)
+}
+
 # Read constraints and wire values
 proc read_constraints {sdc} {
   global flow
@@ -96,9 +122,10 @@ proc scan_group {net} {
 }
 
 # Run tool hook
+# Returns 1 if the hook ran.
 proc run_hook {name} {
   if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq {}} {
-    return
+    return 0
   }
   if {![info exists ::hooks_loaded]} {
     source $::env(FLOW_HOOKS)
@@ -107,5 +134,7 @@ proc run_hook {name} {
   if {[info procs hook_$name] ne {}} {
     puts "flow: hook $name"
     hook_$name
+    return 1
   }
+  return 0
 }

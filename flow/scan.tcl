@@ -25,22 +25,243 @@ proc hilbert {n x y} {
 }
 
 # Sort flops by group
+proc sort_groups {} {
+  global flow flops
+  set groups {}
+  for {set group 0} {$group < $flow(scan_groups)} {incr group} {
+    dict set groups $group {}
+  }
+  foreach {name inst} $flops {
+    set group [scan_group [[$inst findITerm CLK] getNet]]
+    if {$group eq {}} {
+      error "flow: no scan clock reaches $name"
+    }
+    dict lappend groups $group $name
+  }
+  return $groups
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     dict set flops [$inst getName] $inst
   }
 }
-set groups {}
-for {set group 0} {$group < $flow(scan_groups)} {incr group} {
-  dict set groups $group {}
-}
+set groups [sort_groups]
+
+# Find core clock nets
+# Each group's flops on clk hang on one multiplexer output. The fabric flops of group 3
+# hang on another, which carries hclk, and never change group.
+set clk_net [[$block findBTerm clk] getNet]
+set core_net {}
 foreach {name inst} $flops {
-  set group [scan_group [[$inst findITerm CLK] getNet]]
-  if {$group eq {}} {
-    error "flow: no scan clock reaches $name"
+  set net [[$inst findITerm CLK] getNet]
+  set group [scan_group $net]
+  if {[dict exists $core_net $group]} {
+    continue
   }
-  dict lappend groups $group $name
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] eq $clk_net} {
+        dict set core_net $group $net
+      }
+    }
+  }
+}
+if {[dict size $core_net] != $flow(scan_groups)} {
+  error "flow: found the clk multiplexer of [dict size $core_net] groups, not $flow(scan_groups)"
+}
+
+# Freeze flops that reach the banks
+# Flops whose output reaches a bank's address, write enable or write data through
+# gates keep the group the RTL gave them, so the lookup and training datapath stays in group 0.
+set frozen {}
+set queue {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $flow(macro)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+        [regexp {^(addr_in|we_in|wd_in)} [[$iterm getMTerm] getName]]} {
+      lappend queue [$iterm getNet]
+    }
+  }
+}
+set visited {}
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      dict set frozen [$inst getName] 1
+      continue
+    }
+    if {[$master isBlock]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+}
+
+# Freeze flops that drive outputs
+# Shift timing counts each output port from the group that holds its unit, so a flop whose
+# output reaches a port through gates keeps its group too.
+set queue {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL" && ![string match scan_out* [$bterm getName]]} {
+    lappend queue [$bterm getNet]
+  }
+}
+set visited {}
+set output_flops 0
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      if {![dict exists $frozen [$inst getName]]} {
+        dict set frozen [$inst getName] 1
+        incr output_flops
+      }
+      continue
+    }
+    if {[$master isBlock]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+}
+puts "flow: $output_flops more flops reach output ports"
+
+set frozen_text {}
+for {set group 0} {$group < $flow(scan_groups)} {incr group} {
+  set count 0
+  foreach name [dict get $groups $group] {
+    if {[dict exists $frozen $name]} {
+      incr count
+    }
+  }
+  lappend frozen_text "$count in group $group"
+}
+puts "flow: [dict size $frozen] flops keep their group ([join $frozen_text {, }])"
+
+# Bin flops by location
+proc bin_key {inst} {
+  set box [$inst getBBox]
+  return [list [expr {int([microns [$box xCenter]] / 10.0)}] [expr {int([microns [$box yCenter]] / 10.0)}]]
+}
+
+proc nearest {inst bins} {
+  set box [$inst getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  lassign [bin_key $inst] bx by
+  set best {}
+  for {set ring 0} {$ring < 64} {incr ring} {
+    for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+      for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+        if {max(abs($i - $bx), abs($j - $by)) != $ring || ![dict exists $bins "$i $j"]} {
+          continue
+        }
+        foreach point [dict get $bins "$i $j"] {
+          set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+          if {$best eq {} || $distance < $best} {
+            set best $distance
+          }
+        }
+      }
+    }
+    if {$best ne {} && $best < [dbu [expr {10.0 * $ring}]]} {
+      break
+    }
+  }
+  return $best
+}
+
+# Balance the groups
+# The flow across each boundary in edge order is what the groups on its left hold over
+# their share. Flops for it are taken from the giving group's own flops on clk, those
+# nearest the receiving group's flops first, and moved onto the receiving group's clock.
+set total [dict size $flops]
+set surplus 0
+set moves {}
+for {set group 0} {$group < $flow(scan_groups) - 1} {incr group} {
+  set share [expr {round(($group + 1) * double($total) / $flow(scan_groups)) - round($group * double($total) / $flow(scan_groups))}]
+  incr surplus [expr {[llength [dict get $groups $group]] - $share}]
+  if {$surplus > 0} {
+    lappend moves [list $group [expr {$group + 1}] $surplus]
+  } elseif {$surplus < 0} {
+    lappend moves [list [expr {$group + 1}] $group [expr {-$surplus}]]
+  }
+}
+set chosen {}
+foreach move $moves {
+  lassign $move from to count
+  set bins {}
+  foreach name [dict get $groups $to] {
+    set inst [dict get $flops $name]
+    set box [$inst getBBox]
+    dict lappend bins [bin_key $inst] [list [$box xCenter] [$box yCenter]]
+  }
+  set candidates {}
+  foreach name [dict get $groups $from] {
+    set inst [dict get $flops $name]
+    if {[dict exists $frozen $name] || [dict exists $chosen $name] || [string match *stage?_q* $name] ||
+        [[$inst findITerm CLK] getNet] ne [dict get $core_net $from]} {
+      continue
+    }
+    lappend candidates [list [nearest $inst $bins] $name]
+  }
+  if {[llength $candidates] < $count} {
+    error "flow: group $from has [llength $candidates] flops free to move, not $count"
+  }
+  set target [dict get $core_net $to]
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$count - 1}]] {
+    set name [lindex $candidate 1]
+    set clock_pin [[dict get $flops $name] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $target
+    dict set chosen $name 1
+  }
+  puts "flow: $count flops moved from group $from to group $to"
+}
+set groups [sort_groups]
+set sizes [lmap group [dict keys $groups] {llength [dict get $groups $group]}]
+set largest [tcl::mathfunc::max {*}$sizes]
+set smallest [tcl::mathfunc::min {*}$sizes]
+puts [format "flow: groups of %s flops (%.2f%% apart)" [join $sizes { / }] [expr {100.0 * ($largest - $smallest) / $largest}]]
+if {$largest - $smallest > $flow(group_tolerance) * $largest} {
+  error "flow: group sizes differ by more than [expr {100 * $flow(group_tolerance)}]%"
 }
 
 # Order each group

@@ -322,11 +322,25 @@ if {$stitched} {
     dict lappend per_group $majority $chain
   }
   set flops 0
+  set group_sizes {}
+  for {set group 0} {$group < $flow(scan_groups)} {incr group} {
+    dict set group_sizes $group 0
+  }
   foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
       incr flops
+      set group [scan_group [[$inst findITerm CLK] getNet]]
+      if {$group eq {}} {
+        set group none
+      }
+      dict incr group_sizes $group
     }
   }
+  set sizes [lmap group [lsort [dict keys $group_sizes]] {dict get $group_sizes $group}]
+  set largest [expr {max(1, [tcl::mathfunc::max {*}$sizes])}]
+  set smallest [tcl::mathfunc::min {*}$sizes]
+  result scan_group_sizes [expr {[dict size $group_sizes] == $flow(scan_groups) && $largest - $smallest <= $flow(group_tolerance) * $largest}] \
+    [format "groups of %s flops, %.2f%% apart" [join $sizes { / }] [expr {100.0 * ($largest - $smallest) / $largest}]]
   result chain_count [expr {[llength $lengths] == $flow(scan_chains) && $seen == $flops}] \
     "[llength $lengths] chains from scan_in to scan_out through $seen of $flops scan flops"
   set longest [expr {max(1, [tcl::mathfunc::max {*}$lengths])}]
