@@ -183,3 +183,31 @@ clock-spread: $(SPREAD_DB)
 	  IN_DB=$< CORNER=$$corner $(call layout,scripts/clock_spread.tcl,$(BUILD)/clock); status=$$?; \
 	  grep -h '^clock' $(BUILD)/clock/clock_spread.log; [ $$status -eq 0 ] || exit $$status; \
 	done
+
+include scripts/checks.mk
+include flow/handoff.mk
+
+# Continuous integration
+# The bench with its mutants, the flow through placement with its checks and
+# the equivalence proof, the floorplan targets, and the early sign-off of the
+# placed design.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS   ?= 8
+
+ci:
+	@echo "ci: bench and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+	@echo "ci: flow through placement"
+	$(MAKE) place ci-flow check-floorplan
+	@echo "ci: early sign-off of the placed design"
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
+
+# Sign off
+# Rebuilds every stage to GDS, runs the sign-off command, then the project's
+# own checks on the final layout.
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) checks clock-spread SPREAD_DB=$(FINAL)/$(TOP).odb SCAN_NETLIST=$(FINAL)/$(TOP).v \
+	  SLVT_DESIGN=$(FINAL)/$(TOP).def IR_DB=$(FINAL)/$(TOP).odb
+	$(MAKE) handoff
+.PHONY: ci signoff
