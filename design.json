@@ -73,10 +73,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=wakeup",
+      "+test=chains",
+      "+test=window",
       "+test=loads",
       "+test=predictor",
-      "+test=lookahead",
       "+test=training",
       "+test=flush",
       "+test=starve",

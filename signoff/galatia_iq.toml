@@ -42,3 +42,14 @@ reason = "held by the side that owns them for the whole handshake and sampled on
 
 [power]
 workload = "test=workload"
+
+# Inputs that the function does not use
+[[allow]]
+what = "unread_input"
+names = ["rn_la_pc[0]", "rn_la_pc[1]", "rn_la_pc[48]", "rn_la_pc[49]", "rn_la_pc[96]", "rn_la_pc[97]", "rn_la_pc[144]", "rn_la_pc[145]", "tr_pc[0]", "tr_pc[1]", "tr_pc[48]", "tr_pc[49]"]
+reason = "instructions are four bytes long, so the predictor hash starts at PC bit 2"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] decides whether a transfer is taken"
