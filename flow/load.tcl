@@ -55,6 +55,44 @@ proc read_constraints {sdc} {
   }
 }
 
+# Read extracted wires
+# The extraction reaches the timer only through a SPEF file, so it is written and read
+# back. A driver with routed wire but no parasitics stops the stage, because its net
+# would be timed without wire load.
+proc read_extracted_wires {} {
+  global flow stage_dir
+  extract_parasitics -ext_model_file $flow(platform)/rcx_patterns.rules
+  write_spef $stage_dir/$flow(top).spef
+  read_spef $stage_dir/$flow(top).spef
+  set block [ord::get_db_block]
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    error "flow: no count of unannotated drivers in the annotation report"
+  }
+  set bare 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq {} || [string match Found* $name]} {
+      continue
+    }
+    set term [$block findITerm $name]
+    if {$term eq "NULL"} {
+      set term [$block findBTerm $name]
+    }
+    if {$term eq "NULL"} {
+      error "flow: unannotated driver $name is not in the design"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      incr bare
+    }
+  }
+  if {$bare > 0} {
+    error "flow: $bare routed nets have no parasitics after reading the SPEF file"
+  }
+  puts "flow: extracted wires read, $count drivers without parasitics and none of them routed"
+}
+
 # Save stage database
 proc save_stage {} {
   global flow stage_dir

@@ -163,6 +163,51 @@ while {[llength $queue]} {
 }
 puts "flow: $output_flops more flops reach output ports"
 
+# Freeze flops fed by input ports
+# Shift timing also counts each input port from the group of its unit, so every flop whose
+# D input a port reaches through gates alone, such as the D0, T0, L0 and load tag
+# registers, keeps its group as well.
+set queue {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" &&
+      ![regexp {^(clk|hclk|scan_clk[0-9]+|scan_en|scan_in.*)$} [$bterm getName]]} {
+    lappend queue [$bterm getNet]
+  }
+}
+set visited {}
+set input_flops 0
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      if {[[$iterm getMTerm] getName] eq "D" && ![dict exists $frozen [$inst getName]]} {
+        dict set frozen [$inst getName] 1
+        incr input_flops
+      }
+      continue
+    }
+    if {[$master isBlock]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![[$output getNet] isSpecial]} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+puts "flow: $input_flops more flops are fed by input ports"
+
 set frozen_text {}
 for {set group 0} {$group < $flow(scan_groups)} {incr group} {
   set count 0
@@ -208,15 +253,58 @@ proc nearest {inst bins} {
   return $best
 }
 
+# Test whether a flop may move
+proc movable {inst group} {
+  global frozen core_net
+  return [expr {![dict exists $frozen [$inst getName]] && ![string match *stage?_q* [$inst getName]] &&
+    [[$inst findITerm CLK] getNet] eq [dict get $core_net $group]}]
+}
+
+# Share flops among groups
+# A group that keeps more flops than an equal share stays at that count, and the other
+# groups share the rest equally.
+set total [dict size $flops]
+set sharing {}
+set kept {}
+for {set group 0} {$group < $flow(scan_groups)} {incr group} {
+  set count 0
+  foreach name [dict get $groups $group] {
+    if {![movable [dict get $flops $name] $group]} {
+      incr count
+    }
+  }
+  dict set kept $group $count
+  lappend sharing $group
+}
+set shares {}
+set left $total
+set fixed 1
+while {$fixed} {
+  set fixed 0
+  foreach group $sharing {
+    if {[dict get $kept $group] > double($left) / [llength $sharing]} {
+      dict set shares $group [dict get $kept $group]
+      incr left -[dict get $kept $group]
+      set sharing [lsearch -all -inline -not -exact $sharing $group]
+      set fixed 1
+      break
+    }
+  }
+}
+set index 0
+foreach group $sharing {
+  dict set shares $group [expr {round(($index + 1) * double($left) / [llength $sharing]) - round($index * double($left) / [llength $sharing])}]
+  incr index
+}
+
 # Balance the groups
 # The flow across each boundary in edge order is what the groups on its left hold over
 # their share. Flops for it are taken from the giving group's own flops on clk, those
 # nearest the receiving group's flops first, and moved onto the receiving group's clock.
-set total [dict size $flops]
 set surplus 0
 set moves {}
 for {set group 0} {$group < $flow(scan_groups) - 1} {incr group} {
-  set share [expr {round(($group + 1) * double($total) / $flow(scan_groups)) - round($group * double($total) / $flow(scan_groups))}]
+  set share [dict get $shares $group]
   incr surplus [expr {[llength [dict get $groups $group]] - $share}]
   if {$surplus > 0} {
     lappend moves [list $group [expr {$group + 1}] $surplus]
@@ -236,8 +324,7 @@ foreach move $moves {
   set candidates {}
   foreach name [dict get $groups $from] {
     set inst [dict get $flops $name]
-    if {[dict exists $frozen $name] || [dict exists $chosen $name] || [string match *stage?_q* $name] ||
-        [[$inst findITerm CLK] getNet] ne [dict get $core_net $from]} {
+    if {[dict exists $chosen $name] || ![movable $inst $from]} {
       continue
     }
     lappend candidates [list [nearest $inst $bins] $name]

@@ -20,7 +20,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $flow(platform)/rcx_patterns.rules
+  read_extracted_wires
   set wires extracted
 } else {
   estimate_parasitics -placement

@@ -16,7 +16,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $flow(platform)/rcx_patterns.rules
+  read_extracted_wires
 } else {
   estimate_parasitics -placement
 }
