@@ -186,6 +186,7 @@ clock-spread: $(SPREAD_DB)
 
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/bumps.mk
 
 # Continuous integration
 # The bench with its mutants, the flow through placement with its checks and
@@ -205,7 +206,7 @@ ci:
 # Sign off
 # Rebuilds every stage to GDS, runs the sign-off command, then the project's
 # own checks on the final layout.
-signoff: final
+signoff: final bumps
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) checks clock-spread SPREAD_DB=$(FINAL)/$(TOP).odb SCAN_NETLIST=$(FINAL)/$(TOP).v \
 	  SLVT_DESIGN=$(FINAL)/$(TOP).def IR_DB=$(FINAL)/$(TOP).odb

@@ -82,19 +82,25 @@ set flow(pin_layer_ew)    M4
 set flow(m7_reserved)     [expr {1.0 / 3.0}]
 
 # Power grid
+# The M6 pairs repeat at the M8 pitch, each in the middle of a gap between M8 straps. Where an
+# M6 strap ran under an M8 strap of the other net, pdngen left out the M5 to M8 stacks of that
+# strap (42% of them).
 set flow(m1_rail_width)   0.018
 set flow(m5_strap)        {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
-set flow(m6_strap)        {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set flow(m6_strap)        {width 0.288 spacing 0.096 pitch 8.0 offset 3.808}
 set flow(m8_strap)        {width 1.6 spacing 2.4 pitch 8.0 offset 2.0}
 set flow(m9_strap)        {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
 set flow(cut_pitch_m6_m7) 0.078
 set flow(cut_pitch_m8_m9) 0.114
+set flow(m5_m8_rows)      8
+set flow(m9_repeat)       16.0
 set flow(m8_m9_rc)        {M8 8.4e-3 M9 8.9e-3}
 
 # Drop estimate
 set flow(bump_pitch)      50.0
 set flow(pad_width)       16.0
 set flow(bump_offset_step) 25.0
+set flow(bump_search_step) {3.0 10.0}
 set flow(supply_volts)    0.7
 set flow(activity)        0.1
 

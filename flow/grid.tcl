@@ -22,7 +22,12 @@ foreach layer {M5 M6 M8 M9} {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $flow(cut_pitch_m6_m7)
+
+# Stack M5 to M8
+# pdngen fills the whole M5 and M8 crossing, which gives a 1.5 um tall M6 landing (M6 is at most
+# 0.64 um wide) and one more V7 cut than the M7 landing encloses. The stacks are cut to a few
+# rows, so that V5, V6 and V7 have the same length and M7 closes both ends of each column.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $flow(cut_pitch_m6_m7) -max_rows $flow(m5_m8_rows)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $flow(cut_pitch_m8_m9)
 
 # Join macro supply pins
@@ -48,5 +53,88 @@ if {$open > 0} {
 }
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $stage_dir/$net.grid_errors.rpt
+}
+
+# Check stacks against M7 strips
+# pdngen leaves out a stack without a message where it would meet an M7 strip or an M6 strap
+# of the other net, so every crossing of an M5 and an M8 strap of one net must hold one.
+set tech [[ord::get_db] getTech]
+set m7 [$tech findLayer M7]
+set strips {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7} {
+    lappend strips [list [$box xMin] [$box xMax]]
+  }
+}
+if {[llength $strips] == 0} {
+  error "flow: no M7 strips in the floorplan"
+}
+set crossings 0
+set stacks 0
+set inside 0
+foreach net {VDD VSS} {
+  set straps {M5 {} M8 {}}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M5 M8}} {
+          dict lappend straps $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M7" || [[$via getTopLayer] getName] ne "M8"} {
+        continue
+      }
+      incr stacks
+      foreach strip $strips {
+        lassign $strip x1 x2
+        if {[$box xMax] > $x1 && [$box xMin] < $x2} {
+          incr inside
+          break
+        }
+      }
+    }
+  }
+  foreach vertical [dict get $straps M5] {
+    lassign $vertical vx1 vy1 vx2 vy2
+    foreach horizontal [dict get $straps M8] {
+      lassign $horizontal hx1 hy1 hx2 hy2
+      if {$vx1 >= $hx1 && $vx2 <= $hx2 && $hy1 >= $vy1 && $hy2 <= $vy2} {
+        incr crossings
+      }
+    }
+  }
+}
+puts "flow: $stacks stacks from M5 to M8 at $crossings strap crossings, $inside of them in M7 strips"
+if {$stacks != $crossings || $inside > 0} {
+  error "flow: every crossing of M5 and M8 straps needs a stack, outside the M7 strips"
+}
+
+# Check M9 strap repeat
+set m9 [$tech findLayer M9]
+foreach net {VDD VSS} {
+  set centers {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend centers [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set centers [lsort -integer -unique $centers]
+  set widest 0
+  for {set index 1} {$index < [llength $centers]} {incr index} {
+    set widest [expr {max($widest, [lindex $centers $index] - [lindex $centers $index-1])}]
+  }
+  puts [format "flow: %s has %d M9 straps, at most %.2f um apart" $net [llength $centers] [microns $widest]]
+  if {[llength $centers] < 2 || [microns $widest] > $flow(m9_repeat)} {
+    error "flow: the M9 straps of $net must repeat at most every $flow(m9_repeat) um"
+  }
 }
 save_stage

@@ -1,5 +1,5 @@
 # Galatia-IQ sign-off configuration
-include = "signoff/galatia_iq.limits.toml"
+include = ["signoff/galatia_iq.limits.toml", "signoff/galatia_iq.bumps.toml"]
 design = "design.json"
 patience = 3
 
