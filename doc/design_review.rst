@@ -206,7 +206,8 @@ reader who got only the requirements and the specification.
      - medium
      - The group trees are balanced at their roots to within 20 ps at both
        corners.
-     - the clock script's spread report, open
+     - the clock script's spread report (12.1 ps at SS and 8.0 ps at FF on
+       a routed trial layout)
    * - M9 straps farther apart than a pad leave a bump with no strap of its
        rail at some offsets.
      - medium

@@ -526,7 +526,9 @@ group 2 the dependence matrix, and group 3 the age matrix, select, issue,
 registers and the fabric domain. These units are not of equal size (the run log gives
 their flop counts), so the layout scripts move flops of the
 larger groups onto the clock of a smaller neighbouring group until the groups
-are within 5% of each other. The flops are then ordered group by group in
+are within 5% of each other. Flops fed by an input port, or driving an
+output port, keep their unit's group, so that the shift constraints time each
+port against one group. The flops are then ordered group by group in
 edge order (0, 1, 2, 3) and cut into 16 chains of equal length (within one
 flop). A chain that straddles two groups crosses from a group to the next one
 in edge order, never from group 3 to group 0, through a ``DLLx1`` lockup latch
