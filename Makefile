@@ -189,15 +189,15 @@ include flow/handoff.mk
 include flow/bumps.mk
 
 # Continuous integration
-# The bench with its mutants, the flow through placement with its checks and
+# The bench with its coverage and mutants, the flow through placement with its checks and
 # the equivalence proof, the floorplan targets, and the early sign-off of the
 # placed design.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 8
 
 ci:
-	@echo "ci: bench and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+	@echo "ci: bench, coverage and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 	@echo "ci: flow through placement"
 	$(MAKE) place ci-flow check-floorplan
 	@echo "ci: early sign-off of the placed design"

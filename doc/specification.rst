@@ -553,8 +553,12 @@ Floorplan
 The outline is a 3:2 rectangle, wider than tall, at 46% starting
 utilization, because the wakeup array is wire-bound. Utilization is the
 standard-cell area after scan replacement plus the macro area, over the core
-area. The outline is derived from the first synthesis and frozen at RTL
-freeze.
+area. The outline was derived from the synthesis and is frozen with the RTL:
+the die is 217.458 x 144.720 um (31,470 um2) and the core 213.138 x 140.400 um
+inside a 2.16 um margin.
+
+The RTL is frozen. A later change to it needs a reason from a report, a
+review or a failing test, and is made as an ECO on the frozen design.
 
 The eight macros (16.72 x 42 um each, with their 139 signal pins on M4 along
 one 42 um side) stand in a row along the north edge, unrotated, in four

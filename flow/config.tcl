@@ -70,7 +70,9 @@ foreach {pattern reason} $flow(dont_use) {
 set flow(utilization)     0.46
 set flow(aspect)          1.5
 set flow(core_margin)     2.16
-set flow(die_area)        {}
+# Outline frozen at RTL freeze: the 3:2 outline that 46% utilization gave
+# for the frozen RTL (core 213.138 x 140.400 um inside a 2.16 um margin).
+set flow(die_area)        {217.458 144.720}
 set flow(macro_channel)   10.0
 set flow(macro_halo)      1.0
 set flow(macro_top_gap)   0.0
