@@ -53,3 +53,9 @@ reason = "instructions are four bytes long, so the predictor hash starts at PC b
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] decides whether a transfer is taken"
+
+# Lockup latches between scan groups
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a chain crosses from one scan group to the next, held by the launching group's clock"
