@@ -5,8 +5,7 @@ The plan was reviewed against the requirements by readers who had no part in
 it and got only the requirements and the plan. Each row is a fault that they
 showed with a failing case, the change made to the specification, and the
 test or run that covers it. The bench runs are named by their plusargs
-(``test=window`` and so on). A cover marked *open* is not built yet and is
-listed in the README.
+(``test=window`` and so on), and runs by their record in the run log.
 
 First review of the plan
 ------------------------
@@ -61,13 +60,14 @@ First review of the plan
      - medium
      - The added macro power is removed. Bank clocks stay ungated so that the
        Liberty figure stands.
-     - macro power in the sign-off power report, open
+     - macro power in the sign-off power report: 20.6 mW for the eight
+       banks in run r05
    * - Scan clock edges coincided: with 50% duty each falling edge landed on
        another group's rising edge.
      - medium
      - Each scan clock is high for 3.75 ns, so the eight edges of a shift
        cycle are 1.25 ns apart.
-     - shift constraints; scan shift simulation on the final netlist, open
+     - shift constraints; scan shift simulation on the final netlist (r05)
    * - Reset of one domain during a register transfer: ``hresetn`` after the
        request rose cleared address and data while the core used them, and
        ``rst_n`` could clear the acknowledge so that the fabric returned
@@ -84,7 +84,7 @@ First review of the plan
      - The flow's constraints leave ``scan_en`` free with the functional and
        scan clocks exclusive behind the multiplexers. Only the sign-off modes
        hold ``scan_en``.
-     - shift hold at the fast corner in sign-off, open
+     - shift hold at the fast corner in sign-off: +11.9 ps in r05
    * - The cell ceiling of 100,000 with the size check's ratio of 1.5 lets
        synthesis reach 150,000 cells.
      - low
@@ -139,13 +139,14 @@ Second review of the plan
      - The tester holds ``clk`` and ``hclk`` low from 20 ns before until
        20 ns after each ``scan_en`` change, and pulses capture only with
        ``scan_en`` steady.
-     - shift, capture and shift simulation on the final netlist, open
+     - shift, capture and shift simulation on the final netlist (r05)
    * - The IR model had twice the bumps of a 50 um array, at positions that
        the block chose.
      - medium
      - One 50 um array with VDD and VSS alternating, analysed at the worst
        offset of the array over the block in both modes.
-     - floorplan drop estimate over offsets; sign-off ``ir``; shift IR, open
+     - floorplan drop estimate over offsets; sign-off ``ir`` (1.92% in
+       r05); shift IR (0.23% in r05)
 
 Review of the specification
 ---------------------------
@@ -175,7 +176,7 @@ reader who got only the requirements and the specification.
      - The layout scripts move flops between neighbouring groups to within
        5%, and the 16 chains are cut at equal lengths across the group order
        with lockup latches where they cross.
-     - floorplan and scan check in CI; scan shift simulation, open
+     - floorplan and scan check in CI; scan shift simulation (r05)
    * - Unnumbered sequence: lookahead groups 0, 2, 4, 6, 0 meet the
        eight-outstanding rule, and an L4 and an L0 of number 0 fall in one
        cycle.
@@ -195,7 +196,7 @@ reader who got only the requirements and the specification.
      - medium
      - All six clocks are held low from 20 ns before to 20 ns after each
        ``scan_en`` change.
-     - shift, capture and shift simulation on the final netlist, open
+     - shift, capture and shift simulation on the final netlist (r05)
    * - The issue-output budget ignored clock-to-output and derate.
      - medium
      - Budgets count from the mean arrival. About 450 ps remain for a

@@ -15,6 +15,7 @@ r01     synthesis, place   69,147     -118.2    -6,941.5  22.0        -         
 r02     detailed place     73,519     +10.0     0         +21         -         -     -           48 entries meet the clock placed
 r03     detailed place     58,824     +32.2     0         +20.9       -         -     14,564      ENTRIES set to 40
 r04     sign-off (GDS)     58,849     +28.3     0         +11.4       0         439   9,155       first whole sign-off run
+r05     sign-off (GDS)     58,849     +23.1     0         +11.9       0         0     9,190       grid DRC fixed, bump model in IR
 ======  =================  =========  ========  ========  ==========  ========  ====  ==========  ====================================
 
 Records
@@ -24,3 +25,7 @@ Records
   choice of ``ENTRIES``.
 * ``r03_entries_40.rst``: the flow at 40 entries through detailed placement.
 * ``r04_first_signoff.rst``: the first routed layout and whole sign-off run.
+* ``r05_signoff.rst``: sign-off of the frozen RTL with the bump model.
+
+``signoff.csv`` holds r05's main figures, written by the sign-off command's
+``--record``.

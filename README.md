@@ -13,27 +13,36 @@ groups and 16 chains.
 
 ![Layout of the routed block](runs/layout.png)
 
-**Status: not signed off.** The figures below come from the whole sign-off
-run r04 (`runs/r04_first_signoff.rst`) on commit 4e18bd2 unless the row
-names another run. The open items are listed in `signoff/pending`.
+**Status: not signed off.** Every check of the sign-off command has passed
+on the layout of commit 637c93e (run r05, `runs/r05_signoff.rst`), but not yet
+in one run: that run failed only `structure`, on the scan lockup latches,
+which were then listed with their reason and pass alone. The project's own
+checks all pass on the same layout. The next `make signoff` is the run that
+can give SIGNOFF PASS. Figures are from r05 unless the row says otherwise.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Core clock, setup at SS (func) | 1.111 ns | +28.3 ps worst slack | r04 | closed |
-| Hold at SS and FF (func, shift) | 0 ps | +11.4 ps worst slack | r04 | closed |
-| Port budgets (rename 440, load 610, training 550, issue 500, AHB 1,250 ps) | limits file | met in `slack` | r04 | closed |
-| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 items | r04 | closed |
-| Sustained dispatch per cycle | 4.0 | 4.000 (3.998 with 45% dependent micro-ops) | bench | closed, with a listed weakness |
-| Sustained issue per cycle | 6.0 | 6.000 | bench | closed |
-| Size | about 50,000 cells | 58,849 synthesized, 69,336 placed | r04 | as planned (ENTRIES from the first count) |
-| SLVT share | at most 25% of cells | 16.8% | own script on r04's layout | closed |
-| Static IR drop, func | 2.4% at the workload's power | passes with ideal supplies; bump model not yet applied | r04 | open |
-| Static IR drop, shift at 50% toggle | 2.4% | 0.30% (placed design, estimate) | own script | open until rerun on the final layout |
-| DRC | no rule beyond a stock block's | M6.W.2 and V7.M7.EN.1 in the power grid | r04 | open |
-| LVS, routing, equivalence, crossings | no error | pass | r04 | closed |
-| Group clock tree spread | 20 ps | 32 ps at SS on the routed layout | own script | open |
-| Scan shift on the final netlist | every chain | 16 of 16 chains on the placed netlist | own script | open until rerun on the final netlist |
-| Utilization at the floorplan | 46% | 46.00% (die 217 x 145 um) | r03 | closed |
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Setup at SS, func (900 MHz) | 0 ps slack | +23.1 ps | closed |
+| Setup at SS, shift (100 MHz) | 0 ps slack | +1,537.5 ps | closed |
+| Hold at SS and FF, func and shift | 0 ps slack | +11.9 ps (FF), +24.8 ps (SS) | closed |
+| Port budgets: rename 440, load 610, training 550, issue 500, AHB 1,250 ps | met | met (`slack`, `sdc`) | closed |
+| Clock skew at port registers | 5% or 30 ps | 9.8 ps | closed |
+| Group clock trees (own script) | 20 ps spread | 11.7 ps SS, 1.4 ps FF | closed |
+| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 items | closed |
+| Sustained dispatch a cycle | 4.0 | 4.000 | closed; 3.998 with 45% dependent micro-ops (listed weakness) |
+| Sustained issue a cycle | 6.0 | 6.000 | closed |
+| Size | about 50,000 cells | 58,849 synthesized, 69,719 placed | `ENTRIES` = 40 from the first count (r01) |
+| SLVT share (own script) | at most 25% | 16.3% | closed |
+| Static IR, func, bump model | 2.4% at the workload's power | 1.92% (43.4 mW) | closed, estimate (SRAM power) |
+| Static IR, shift at 50% toggle (own script) | 2.4% | 0.23% | closed, estimate |
+| DRC, LVS, routing, equivalence, crossings | no error | pass | closed |
+| Bench, gate simulation, coverage, mutants | bars of the command | pass; 30 of 30 and 20 of 20 mutants | closed |
+| Scan shift on the final netlist (own script) | all 16 chains | 16 of 16, shift-capture-shift clean | closed |
+| Unknown control outputs after reset (own script) | none | none | closed |
+| Utilization at the floorplan | 46% | 46.00%, die 217.458 x 144.720 um (frozen) | closed |
+
+The RTL is frozen, and with it the outline: die 217.458 x 144.720 um
+(31,470 um2), core 213.138 x 140.400 um.
 
 Figures on paths to and from the SRAM banks, and the bank power, rest on the
 kit's typical-only SRAM model and are estimates.
