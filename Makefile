@@ -172,7 +172,7 @@ ci-flow: $(BUILD)/scan/$(TOP).odb
 	IN_DB=$< SCAN_CHAINS=$(BUILD)/scan/chains.tcl $(call layout,flow/ci_check.tcl,$(BUILD)/ci_check) || \
 	  { grep -h '^flow:' $(BUILD)/ci_check/ci_check.log; exit 1; }
 	@grep -h '^flow:' $(BUILD)/ci_check/ci_check.log
-	@$(call equivalence,$(BUILD)/scan/$(TOP).eq.v,$(BUILD)/eqcheck)
+	@$(call equivalence,$(BUILD)/scan/$(TOP).eq.v,$(BUILD)/equivalence)
 
 # Check clock group spread
 # SPREAD_DB names another database than the one after the tree.
