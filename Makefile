@@ -187,6 +187,7 @@ clock-spread: $(SPREAD_DB)
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/bumps.mk
+include scripts/reports.mk
 
 # Continuous integration
 # The bench with its coverage and mutants, the flow through placement with its checks and
