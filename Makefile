@@ -12,7 +12,7 @@ export THREADS FLOW_SDC FUNC_SDC
 include tools/tools.mk
 
 STAGES := synth floorplan grid ir replace global scan place report cts route final
-.PHONY: $(STAGES) picture ci-flow check-floorplan clock-spread FORCE
+.PHONY: $(STAGES) ci-flow check-floorplan clock-spread FORCE
 .DELETE_ON_ERROR:
 
 # Hash stage inputs
@@ -138,10 +138,6 @@ $(FINAL)/timing_%.rpt: $(FINAL)/$(TOP).gds flow/timing.tcl $(FUNC_SDC) constrain
 	done
 	@cat $(@D)/timing_$*/timing_*_$*.rpt > $@
 
-# Draw the layout
-runs/layout.png: $(FINAL)/$(TOP).gds scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL)/$(TOP).def $@
-
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 grid: $(BUILD)/grid/$(TOP).odb
@@ -154,7 +150,6 @@ report: $(BUILD)/report/timing.rpt
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 final: $(FINAL)/$(TOP).gds $(FINAL)/timing_slow.rpt $(FINAL)/timing_fast.rpt
-picture: runs/layout.png
 
 # Check floorplan targets
 # CHECK_DB names another database than the placed one.
@@ -185,6 +180,7 @@ clock-spread: $(SPREAD_DB)
 	done
 
 include scripts/checks.mk
+include scripts/pictures.mk
 include flow/handoff.mk
 include flow/bumps.mk
 include scripts/reports.mk

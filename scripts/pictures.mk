@@ -1,0 +1,45 @@
+# Layout pictures
+
+BUILD           ?= build/flow
+FINAL           ?= $(BUILD)/final
+PICTURE_DIR     ?= $(BUILD)/pictures
+PICTURE_THREADS ?= 4
+SIGNOFF_SPEF    ?= build/signoff/$(TOP)/parasitics/SS.spef
+PICTURES        := runs/layout.png runs/congestion.png runs/critical_path.png
+
+.PHONY: pictures
+pictures: $(PICTURES)
+
+# Draw cells by unit
+runs/layout.png: $(FINAL)/$(TOP).gds scripts/layout_picture.py $(FLOW_CONFIG)
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $@
+
+# Route globally and count gcells
+# The route stage keeps no congestion map, so its global route is run again from the
+# clock tree database.
+$(PICTURE_DIR)/congestion/gcells.txt: THREADS = $(PICTURE_THREADS)
+$(PICTURE_DIR)/congestion/gcells.txt: $(BUILD)/cts/$(TOP).odb scripts/congestion_picture.tcl $(FLOW_SDC) tools/hooks.tcl $(LOAD)
+	@mkdir -p $(@D)
+	@echo "picture: global route of $<"
+	IN_DB=$< SCAN_CHAINS=$(BUILD)/scan/chains.tcl $(call layout,scripts/congestion_picture.tcl,$(@D)) || \
+	  { tail -5 $(@D)/congestion_picture.log; exit 1; }
+	@grep -h '^congestion:' $(@D)/congestion_picture.log
+
+# Draw congestion
+runs/congestion.png: $(PICTURE_DIR)/congestion/gcells.txt $(BUILD)/route/$(TOP).odb scripts/congestion_picture.py scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/congestion_picture.py $< $(<D)/congestion_picture.log $(BUILD)/route/route.log $@
+
+# Find the worst setup path
+# The path is timed by the open timer on the final DEF with the sign-off parasitics of the
+# slow corner, as sign-off times it.
+$(PICTURE_DIR)/path/worst_path.txt: $(FINAL)/$(TOP).gds $(SIGNOFF_SPEF) $(FUNC_SDC) scripts/path_picture.tcl $(LOAD)
+	@mkdir -p $(@D)
+	@echo "picture: worst setup path of $(FINAL)/$(TOP).def"
+	IN_DEF=$(FINAL)/$(TOP).def SPEF=$(SIGNOFF_SPEF) TIMING_SDC=$(FUNC_SDC) STAGE_DIR=$(@D) THREADS=$(PICTURE_THREADS) \
+	  openroad -threads $(PICTURE_THREADS) -no_splash -exit -log $(@D)/path_picture.log scripts/path_picture.tcl \
+	  > $(@D)/path_picture.out 2>&1 || { grep -v '^\[WARNING' $(@D)/path_picture.out | tail -5; exit 1; }
+	@grep -h '^path:' $(@D)/path_picture.log
+
+# Draw the path
+runs/critical_path.png: $(PICTURE_DIR)/path/worst_path.txt scripts/path_picture.py scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/path_picture.py $< $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $@
