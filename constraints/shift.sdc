@@ -48,11 +48,14 @@ foreach group {0 1 2 3} {
 # Functional ports, by the group that holds their unit
 # Each port counts from the clock of the group that its unit belongs to, so
 # that its shift paths stay within one group.
+# rst_n feeds the reset registers of units in groups 0, 1 and 3. Counted from
+# group 1's clock, each of them sees its capture edge 5 ns or more after the
+# launch, which leaves 2 ns beyond the 3 ns input delay.
 set ports_of_group {
     0 {rn_la_valid rn_la_pc rn_la_seq tr_valid tr_pc tr_load_miss tr_branch_feed}
     1 {rn_valid rn_src1_tag rn_src1_ready rn_src2_tag rn_src2_ready rn_dst_tag rn_dst_valid
-       rn_port rn_latency rn_uop_id rn_seq rn_flush rn_ready ld_wake_valid ld_wake_tag ld_cancel}
-    3 {rst_n iss_* hresetn ahb_*}
+       rn_port rn_latency rn_uop_id rn_seq rn_flush rn_ready ld_wake_valid ld_wake_tag ld_cancel rst_n}
+    3 {iss_* hresetn ahb_*}
 }
 foreach {group names} $ports_of_group {
     set inputs [get_ports $names -filter "direction == input"]
@@ -109,46 +112,4 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set_input_delay {*}$reference($first) -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$reference($last) -max 3000 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$reference($last) -min 0 [get_ports "scan_out\[$chain\]"]
-}
-
-# Collect the functional inputs of each group
-# These are the D pins of scan flops and the enables of clock gates, grouped
-# by the scan clock at their clock pin. Lockup latches and any flop without a
-# scan input are left out, since shift data passes through them.
-if {[llength $scan_flops]} {
-    foreach group {0 1 2 3} {
-        set functional($group) {}
-    }
-    set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
-    foreach pin [concat [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"] \
-                        [get_pins -quiet -of_objects $gates -filter "lib_pin_name == ENA"]] {
-        set cell [get_cells -of_objects $pin]
-        set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-        set clocks [lmap clock [get_property $clock_pin clocks] { get_name $clock }]
-        if {[llength $clocks] != 1 || ![regexp {^scan_clk([0-3])$} $clocks -> group]} {
-            error "shift: [get_full_name $cell] is clocked by '$clocks', not by one scan clock"
-        }
-        lappend functional($group) $pin
-    }
-
-    # Relax cross-group paths into functional inputs
-    foreach launch {0 1 2 3} {
-        set others {}
-        foreach group {0 1 2 3} {
-            if {$group != $launch} {
-                lappend others {*}$functional($group)
-            }
-        }
-        if {![llength $others]} {
-            continue
-        }
-        # Shift selects the scan input of every scan flop and opens every clock
-        # gate through its test enable, so a path from another group's clock
-        # into a functional D input or a clock-gate enable carries no data. It
-        # keeps a bound of one shift period in place of the staggered edges,
-        # because every path between clocks must stay bounded.
-        set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk$launch] -to $others
-        # The same paths carry no data, so they have no hold requirement.
-        set_false_path -hold -from [get_clocks scan_clk$launch] -to $others
-    }
 }

@@ -547,6 +547,19 @@ while both their inputs are low, so no group sees a short pulse, and every
 flop has settled on its new input before the next edge. Shift, capture and
 shift are simulated on the final netlist with these waveforms.
 
+Shift timing has no path exception. A path from one group into another,
+whether it ends on a scan input, a functional input or a clock-gate enable,
+is timed against the staggered edges: from the launching edge to the next
+rising edge of the capturing group is 2.5, 5.0 or 7.5 ns, and the hold
+check is made against the capturing edge one period earlier, which leaves
+7.5, 5.0 or 2.5 ns. The slowest such path is well under 1 ns at SS, so
+these paths meet both checks as they stand. Each input port counts from the
+clock of the group that its flops belong to. ``rst_n`` is the one port whose
+flops lie in several groups (the reset registers of the predictor in group 0,
+dispatch and entries in group 1, and select, issue and registers in group 3).
+It counts from ``scan_clk1``, the clock from which every one of these
+registers has its capture edge at least 5 ns later.
+
 Floorplan
 ---------
 
