@@ -69,4 +69,5 @@ check-negative:
 	python3 scripts/netlist_edit.py $(SCAN_NETLIST) tests/cases/fabric_reset_tied.edit $(NEGATIVE_DIR)/fabric_reset_tied.v
 	$(call expect_failure,check-reset-x,SCAN_NETLIST=$(NEGATIVE_DIR)/fabric_reset_tied.v)
 	$(call expect_failure,check-slvt,SLVT_DESIGN=tests/cases/slvt_heavy.v)
-	$(call expect_failure,check-ir-shift,IR_DB=$(BUILD)/grid/$(TOP).odb)
+	cat $(SHIFT_SDC) tests/cases/shift_overclock.sdc > $(NEGATIVE_DIR)/shift_overclock.sdc
+	$(call expect_failure,check-ir-shift,SHIFT_SDC=$(NEGATIVE_DIR)/shift_overclock.sdc)

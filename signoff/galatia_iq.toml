@@ -59,3 +59,37 @@ reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] decides w
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a chain crosses from one scan group to the next, held by the launching group's clock"
+
+# Bad inputs of the project's own checks
+# Each damages the final layout or its constraints in a copy, and the check
+# must then fail with its verdict line.
+[[fault]]
+name = "scan_bypass"
+build = "python3 scripts/netlist_edit.py build/flow/final/galatia_iq.v tests/cases/scan_bypass.edit build/flow/final/bad.v && mv build/flow/final/bad.v build/flow/final/galatia_iq.v"
+command = "make check-scan-shift SCAN_NETLIST=build/flow/final/galatia_iq.v SCAN_CHAINS=build/flow/scan/chains.tcl"
+says = "FAIL scan_shift"
+needs = ["build/flow/final/galatia_iq.v", "build/flow/scan/chains.tcl"]
+release = true
+
+[[fault]]
+name = "fabric_reset_tied"
+build = "python3 scripts/netlist_edit.py build/flow/final/galatia_iq.v tests/cases/fabric_reset_tied.edit build/flow/final/bad.v && mv build/flow/final/bad.v build/flow/final/galatia_iq.v"
+command = "make check-reset-x SCAN_NETLIST=build/flow/final/galatia_iq.v"
+says = "FAIL reset_x"
+needs = ["build/flow/final/galatia_iq.v"]
+release = true
+
+[[fault]]
+name = "slvt_heavy"
+build = "sed -i -E 's/(_ASAP7_75t_)(R|L) /\\1SL /' build/flow/final/galatia_iq.def"
+command = "make check-slvt SLVT_DESIGN=build/flow/final/galatia_iq.def"
+says = "FAIL slvt_share"
+needs = ["build/flow/final/galatia_iq.def"]
+
+[[fault]]
+name = "shift_overclock"
+build = "cat tests/cases/shift_overclock.sdc >> constraints/shift.sdc"
+command = "make check-ir-shift IR_DB=build/flow/final/galatia_iq.odb SCAN_CHAINS=build/flow/scan/chains.tcl"
+says = "FAIL ir_shift"
+needs = ["build/flow/final/galatia_iq.odb", "build/flow/scan/chains.tcl"]
+release = true
