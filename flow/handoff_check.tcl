@@ -8,7 +8,7 @@ set failures 0
 proc fail {text} {
   global failures
   incr failures
-  puts "handoff check FAIL: $text"
+  puts "FAIL handoff abstract: $text"
 }
 
 proc rect_key {rect} {
@@ -67,6 +67,39 @@ proc compare_ports {what found} {
   }
 }
 
+# Read pin plan
+# The interface reference gives each port group's edge in its heading.
+set plan {}
+set side {}
+set previous {}
+set file [open $::env(PIN_PLAN)]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(~+|-+)$} $line]} {
+    if {![regexp {\((north|south|east|west) edge} $previous -> side]} {
+      set side {}
+    }
+  } elseif {$side ne {}} {
+    if {[regexp {^``(\w+?)(\d+)`` to ``(\d+)``\s+(in|out)\s+1\s} $line -> stem first last]} {
+      for {set index $first} {$index <= $last} {incr index} {
+        dict set plan $stem$index [list $side 1]
+      }
+    } elseif {[regexp {^``(\w+)``\s+(in|out)\s+(\d+)(?:x(\d+))?\s} $line -> name direction count width]} {
+      dict set plan $name [list $side [expr {$count * ($width eq {} ? 1 : $width)}]]
+    }
+  }
+  set previous $line
+}
+close $file
+set planned 0
+dict for {name entry} $plan {
+  incr planned [lindex $entry 1]
+}
+if {$planned != [dict size $ports]} {
+  fail "the pin plan of $::env(PIN_PLAN) gives $planned port bits, the netlist [dict size $ports]"
+} else {
+  puts "handoff check: the pin plan gives the edge of all $planned port bits"
+}
+
 # Read die and reserved bands
 # The final DEF gives the die and the M7 blockages that the abstract must leave open.
 set die {}
@@ -94,7 +127,7 @@ if {$die eq {} || ![info exists def_units]} {
 
 # Read abstract
 read_lef $flow(tech_lef)
-read_lef $dir/$top.lef
+read_lef $::env(LEF)
 set db [ord::get_db]
 set tech [$db getTech]
 set master [$db findMaster $top]
@@ -132,6 +165,39 @@ if {$master eq "NULL"} {
     dict set found [$mterm getName] [string tolower [$mterm getIoType]]
   }
   compare_ports "$top.lef" $found
+
+  # Check pin edges and layers
+  # Each pin must lie on the edge that the pin plan gives, on the flow's layer for that edge.
+  set misplaced {}
+  set counts {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$mterm getName]
+    set base [regsub {\[\d+\]$} $name {}]
+    if {![dict exists $plan $base]} {
+      lappend misplaced "$name (not in the pin plan)"
+      continue
+    }
+    set box [$mterm getBBox]
+    set gaps [list west [$box xMin] east [expr {$width - [$box xMax]}] south [$box yMin] north [expr {$height - [$box yMax]}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    set expected [lindex [dict get $plan $base] 0]
+    set layer [expr {$expected in {north south} ? $flow(pin_layer_ns) : $flow(pin_layer_ew)}]
+    set layers [lsort -unique [concat {*}[lmap mpin [$mterm getMPins] {lmap geometry [$mpin getGeometry] {[$geometry getTechLayer] getName}}]]]
+    if {$edge ne $expected} {
+      lappend misplaced "$name on the $edge edge, planned $expected"
+    } elseif {[join $layers] ne $layer} {
+      lappend misplaced "$name on [join $layers], not $layer"
+    }
+    dict incr counts $edge
+  }
+  if {[llength $misplaced]} {
+    fail "$top.lef has [llength $misplaced] pins off the pin plan: [join [lrange $misplaced 0 9] {, }]"
+  } else {
+    puts "handoff check: $top.lef pins on their planned edges and layers: [join [lmap {edge count} $counts {string cat "$edge $count"}] {, }]"
+  }
   foreach {name type} {VDD POWER VSS GROUND} {
     set mterm [$master findMTerm $name]
     if {$mterm eq "NULL" || [$mterm getSigType] ne $type} {
@@ -145,7 +211,7 @@ if {$master eq "NULL"} {
       }
     }
     if {![dict exists $layers M9] || ![dict exists $layers M8] || [dict size $layers] != 2} {
-      fail "$top.lef gives $name shapes on [dict keys $layers], not on M9 and M8"
+      fail "$top.lef gives $name shapes on [dict keys $layers], not on the top supply layer M9 and on M8"
     } else {
       puts "handoff check: $name has [dict get $layers M9] M9 and [dict get $layers M8] M8 shapes"
     }
@@ -212,29 +278,29 @@ if {$master eq "NULL"} {
 }
 
 # Read timing models
-foreach suffix {ss ff} {
-  set lib_path $dir/${top}_$suffix.lib
+foreach lib_path $::env(LIBS) {
+  set library [file rootname [file tail $lib_path]]
   if {[catch {read_liberty $lib_path} message]} {
-    fail "${top}_$suffix.lib does not read: $message"
+    fail "$library.lib does not read: $message"
     continue
   }
-  set cells [get_lib_cells -quiet ${top}_$suffix/$top]
+  set cells [get_lib_cells -quiet $library/$top]
   if {[llength $cells] != 1} {
-    fail "${top}_$suffix.lib holds no cell $top"
+    fail "$library.lib holds no cell $top in a library $library"
     continue
   }
   set found {}
-  foreach pin [get_lib_pins ${top}_$suffix/$top/*] {
+  foreach pin [get_lib_pins $library/$top/*] {
     if {[$pin is_bus] || [$pin is_pwr_gnd]} {
       continue
     }
     dict set found [get_name $pin] [get_property $pin direction]
   }
-  compare_ports "${top}_$suffix.lib" $found
+  compare_ports "$library.lib" $found
 }
 
 if {$failures} {
-  puts "handoff check: $failures failures"
+  puts "FAIL handoff abstract and models, $failures findings"
   exit 1
 }
-puts "handoff check: abstract and timing models read back"
+puts "PASS handoff abstract and models read back"
