@@ -201,11 +201,14 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
 
 # Sign off
-# Rebuilds every stage to GDS, runs the sign-off command, then the project's
-# own checks on the final layout.
+# Rebuilds every stage to GDS and the hand-off views, which the sign-off command
+# compares with the committed ones, runs the command, then the project's own
+# checks on the final layout, and last the reports that read the command's
+# parasitics and drop results.
 signoff: final bumps
+	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks clock-spread SPREAD_DB=$(FINAL)/$(TOP).odb SCAN_NETLIST=$(FINAL)/$(TOP).v \
 	  SLVT_DESIGN=$(FINAL)/$(TOP).def IR_DB=$(FINAL)/$(TOP).odb
-	$(MAKE) handoff
+	$(MAKE) handoff-reports handoff-negative cell-growth pictures
 .PHONY: ci signoff

@@ -60,6 +60,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a chain crosses from one scan group to the next, held by the launching group's clock"
 
+# Released views, held equal to the ones built from the final layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
 # Bad inputs of the project's own checks
 # Each damages the final layout or its constraints in a copy, and the check
 # must then fail with its verdict line.
