@@ -1,0 +1,404 @@
+Galatia-IQ integration notes
+============================
+
+Galatia-IQ is the integer issue scheduler of one server core, a flat ASAP7
+block of 217.458 x 144.720 um that runs at 900 MHz on ``clk``. It holds eight
+``fakeram_256x64`` SRAM banks in a row along its north edge and is tested by
+staggered-clock scan in four groups and 16 chains. The behaviour behind the
+ports is in the *Galatia-IQ specification* and the *Galatia-IQ interface
+reference*. These notes give what you need to place the block in the core.
+
+The block is not signed off yet. Run r05, on the layout of commit 637c93e,
+passed every check of the sign-off command but one structural check on the
+scan lockup latches, which passed alone once the latches were listed. Every
+measured figure below is from that run and carries the tag (r05).
+
+Outline and pins
+----------------
+
+The outline is a 3:2 rectangle, 217.458 x 144.720 um (31,470 um2), frozen
+with the RTL. The standard-cell core lies inside a 2.16 um margin. The eight
+SRAM banks, 16.72 x 42 um each, stand in four mirrored pairs along the north
+edge between y = 100.464 and 142.464 um (r05).
+
+.. figure:: ../runs/layout.png
+   :width: 100%
+
+   The routed block with its pins by side (r05).
+
+Every signal pin is a 0.024 x 0.084 um rectangle on the die edge, on M5 on
+the north and south sides and on M4 on the east and west sides. The pins of a
+side are spread evenly over the core span and snapped to the routing tracks.
+The counts below are read from the final DEF (r05).
+
+========  =====  ====  ======================  ===========================
+Side      Layer  Pins  Span along the edge     Spacing
+========  =====  ====  ======================  ===========================
+North     M5     368   x = 2.460 to 215.004    0.576 to 0.624 um
+East      M4     240   y = 2.460 to 142.284    0.576 to 0.624 um
+South     M5     20    x = 7.500 to 209.964    10.656 um
+West      M4     229   y = 2.460 to 142.236    0.576 to 0.624 um
+Total            857
+========  =====  ====  ======================  ===========================
+
+=========================  =====  ====  =====  ================================
+Interface                  Side   In    Out    Ports
+=========================  =====  ====  =====  ================================
+Rename dispatch            North  168   1      ``rn_valid`` to ``rn_flush``,
+                                               ``rn_ready``
+Lookahead PC               North  199          ``rn_la_valid``, ``rn_la_pc``,
+                                               ``rn_la_seq``
+Issue                      East         240    ``iss_*``
+Load wakeup                South  20           ``ld_wake_valid``,
+                                               ``ld_wake_tag``, ``ld_cancel``
+Retirement training        West   102          ``tr_*``
+AHB-Lite                   West   52    34     ``ahb_*``
+Clocks                     West   6            ``clk``, ``hclk``,
+                                               ``scan_clk0`` to ``3``
+Resets                     West   2            ``rst_n``, ``hresetn``
+Scan                       West   17    16     ``scan_en``, ``scan_in``,
+                                               ``scan_out``
+=========================  =====  ====  =====  ================================
+
+Along each side the pins are sorted by name, with bus bits in ascending
+order. On the north side, from west to east, the lookahead PC
+(``rn_la_pc``) takes x = 23.9 to 134.5 um and the rename fields lie on either
+side of it. On the west side, from south to north, come training
+(y = 2.5 to 64.4 um), ``clk``, ``rst_n``, the scan clocks, ``scan_en`` and
+``scan_in`` (65.0 to 78.5 um), ``hclk`` and ``hresetn``, the AHB-Lite port
+(80.3 to 132.4 um) and ``scan_out`` (133.1 to 142.2 um). The abstract gives
+every pin's exact position.
+
+Reserved M7 tracks
+------------------
+
+Signals inside the block stay on M7 and below, and a third of the vertical M7
+tracks is kept free for the core's result buses. The floorplan places 78
+bands, each the full height of the die, from x = 3.712 to 212.512 um. A band
+is 14 or 15 tracks wide (0.864 or 0.928 um) and the bands repeat about every
+2.70 um, midway between the M5 strap pairs. Together they hold 1,133 of the
+3,398 M7 tracks at the 0.064 um pitch, 33.3% (r05).
+
+The block has no M7 metal in the bands, and the power vias from M6 up to M8
+stand only outside them. The abstract obstructs M1 to M7 over the whole die
+except around the pins and, on M7, leaves the bands open. Read back from
+``galatia_iq.lef``, the open bands are 32.2% of the width (r05). Route the
+result buses straight across the block, north to south, on M7 inside the
+bands. Keep them on M7 over the block, because M6 and below are obstructed
+and M8 and M9 carry the block's power grid.
+
+Supply
+------
+
+Power grid
+~~~~~~~~~~
+
+The block has one supply, VDD and VSS, at 0.7 V nominal. M8 and M9 carry power
+only, and the block's supply pins are its M9 straps, with the M8 straps below
+them given as pin shapes too.
+
+=====  ==========  ==========  ===============  =============================
+Layer  Direction   Width (um)  Pitch of a rail  Positions (r05)
+=====  ==========  ==========  ===============  =============================
+M8     horizontal  1.6         8.0 um           VSS at y = 4.16 + 8k um (18),
+                                                VDD at y = 8.16 + 8k um (17)
+M9     vertical    2.0         6.0 um           VSS at x = 4.16 + 6k um (36),
+                                                VDD at x = 7.16 + 6k um (35)
+=====  ==========  ==========  ===============  =============================
+
+The M9 straps run from y = 2.151 to 142.569 um. Below them
+the grid has M1 and M2 rails, M5 and M6 straps, and M5 straps over the banks
+that reach their M4 supply pins.
+
+Bumps
+~~~~~
+
+The supply analysis assumes one bump array at a 50 um pitch over the block,
+with VDD and VSS bumps alternating along each row and from row to row, so
+each rail has one bump in every 50 x 100 um. Each bump is a 16 um pad that
+feeds every M9 strap of its rail whose centre line it covers, at one point on
+the strap. The block does not choose where the array falls, so every analysis
+searches the offsets of the array and keeps the worst one.
+
+The functional search stepped the array by 3 um in x and 10 um in y on an
+estimate at an input activity of 0.1. At the worst offsets, which sign-off
+used (VDD at 96, 10 um and VSS at 75, 10 um), the bump rows lie at y = 10, 60
+and 110 um. The top of the macro band is then about 32 um above the last row,
+and the worst drop is found there, at the bank clock buffers (r05). Other
+alignments of the same array gave less drop. A larger pitch, smaller pads, or
+bumps of one rail next to each other are not covered by the analysis.
+
+IR drop
+~~~~~~~
+
+The limit is the specification's 3% at 1.25 times the workload's power, held
+as 2.4% at the workload's power because static drop scales with current.
+
+=======  =====================================  ===========================
+Mode     Assumed                                Worst static drop
+=======  =====================================  ===========================
+func     43.4 mW, the activity of the           VDD 1.92% (13.5 mV),
+         sustained workload at the typical      VSS 1.85% (12.9 mV) (r05)
+         corner, 15 source points per rail
+shift    6.39 mW, every scan flop toggling in   VDD 0.225% (1.58 mV),
+         half the cycles of its group clock,    VSS 0.205% (1.43 mV) (r05)
+         offsets in 25 um steps
+=======  =====================================  ===========================
+
+Both analyses hold ideal voltages at the source points, so the figures are
+the drop inside the block only. Drops add down the hierarchy, and the drop of
+the package, the bumps and the chip's own grid up to the block's M9 straps
+comes on top of them. Budget the block's share together with the chip's drop,
+so that their sum meets the chip's allowance.
+
+Clocks
+------
+
+=================  ==========  ========  ====================================
+Clock              Period      High      Use
+=================  ==========  ========  ====================================
+``clk``            1.111 ns    50%       core, 900 MHz at SS (0.63 V, 100 C)
+``hclk``           2.5 ns      50%       AHB-Lite, 400 MHz, asynchronous to
+                                         ``clk``
+``scan_clk0``      10 ns       3.75 ns   scan group 0, rises at 0 ns
+``scan_clk1``      10 ns       3.75 ns   scan group 1, rises at 2.5 ns
+``scan_clk2``      10 ns       3.75 ns   scan group 2, rises at 5.0 ns
+``scan_clk3``      10 ns       3.75 ns   scan group 3 and the fabric domain,
+                                         rises at 7.5 ns
+=================  ==========  ========  ====================================
+
+The eight edges of a shift cycle are 1.25 ns apart, so every group has edges
+of its own. The constraints apply 35 ps of setup and 8 ps of hold uncertainty
+to every clock. ``clk`` and ``hclk`` need no phase relation, because the
+register handshake crosses through two-flop synchronizers inside the block.
+
+Each scan group has its own clock tree behind a clock multiplexer selected by
+``scan_en``, and the fabric domain has a fifth. With ``scan_en`` low the group
+trees carry ``clk`` and the fabric tree ``hclk``. With ``scan_en`` high they
+carry the four scan clocks, and the fabric tree ``scan_clk3``. The
+multiplexers are plain combinational cells, so they must switch only while
+both their inputs are low. Hold ``clk``, ``hclk`` and the four scan clocks low
+from at least 20 ns before every change of ``scan_en`` until 20 ns after it.
+Give capture pulses on ``clk`` or ``hclk`` only with ``scan_en`` steady low.
+
+The insertion delay below is the mean clock arrival at the registers,
+measured from the clock pin.
+
+=============  ========  ========  ========
+Clock          SS (ps)   TT (ps)   FF (ps)
+=============  ========  ========  ========
+``clk``        229.3     176.5     148.6
+``hclk``       120.3     90.4      74.5
+``scan_clk0``  211.1     163.6     138.6
+``scan_clk1``  211.2     163.7     138.7
+``scan_clk2``  197.8     152.4     128.3
+``scan_clk3``  212.5     161.2     133.5
+=============  ========  ========  ========
+
+All arrivals are (r05). The four group trees are balanced at their roots to
+within the specification's 20 ps, and their means lie 11.7 ps apart at SS
+and 1.4 ps apart at FF (r05). The skew over the port registers of ``clk`` is
+9.8 ps at SS (r05), and the worst clock slew is 30.4 ps at TT (r05).
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered once in
+its own domain. Drive each one from a register on its own clock, because it
+is timed as an ordinary input with a 500 ps budget.
+
+===========  ======  ==========================  ==================================
+Reset        Domain  Minimum length              Clears
+===========  ======  ==========================  ==================================
+``rst_n``    clk     16 ``clk`` cycles and       every core register with a reset
+                     8 ``hclk`` cycles           value, including CTRL, THRESH
+                                                 and the event counters
+``hresetn``  hclk    16 ``hclk`` cycles and      the fabric side of the AHB-Lite
+                     8 ``clk`` cycles            port and its handshake request
+===========  ======  ==========================  ==================================
+
+While the core domain is in reset, ``rn_ready`` is low, every issue output is
+zero, and the rename, lookahead, training and load ports are ignored. The
+predictor banks are not reset. After every core reset the block clears them
+one row a cycle, so for the first 256 operating cycles lookups return the
+normal class, training is dropped and STATUS.init_done reads 0. The fabric
+domain keeps running during ``rst_n``, and every AHB-Lite transfer completes
+with an ERROR response. The core side of the register handshake is not reset,
+so a transfer never returns cleared data.
+
+While the fabric domain is in reset, ``ahb_hreadyout`` is high,
+``ahb_hresp`` is OKAY, ``ahb_hrdata`` is zero and no transfer is taken. A
+transfer in flight is abandoned without a response. The core keeps running
+with its register values, and a transfer that the core had already seen
+completes in the core. At power-up assert both resets together. The
+derivation of the lengths is in the specification, section *Reset lengths*.
+
+Port budgets
+------------
+
+A budget is the part of the clock period outside the block, measured from the
+mean clock arrival at the block's registers, so the block's insertion delay
+is not charged to it. At SS, for example, rename inputs must be valid at the
+pins 229.3 + 440 = 669.3 ps after the ``clk`` edge at the clock pin (r05).
+Issue outputs are valid by 1,111 - 35 - 500 = 576 ps after the arrival at the
+registers.
+
+===================  ============================  =====  ===  ===========  ==================
+Interface            Ports                         Clock  Dir  Budget (ps)  Shift (ps), group
+===================  ============================  =====  ===  ===========  ==================
+Rename dispatch      ``rn_valid`` to ``rn_flush``  clk    in   440          3,000, group 1
+Rename flow control  ``rn_ready``                  clk    out  500          3,000, group 1
+Lookahead PC         ``rn_la_*``                   clk    in   440          3,000, group 0
+Load wakeup          ``ld_*``                      clk    in   610          3,000, group 1
+Retirement training  ``tr_*``                      clk    in   550          3,000, group 0
+Issue                ``iss_*``                     clk    out  500          3,000, group 3
+AHB-Lite inputs      ``ahb_*``                     hclk   in   1,250        3,000, group 3
+AHB-Lite outputs     ``ahb_*``                     hclk   out  1,250        3,000, group 3
+Core reset           ``rst_n``                     clk    in   500          3,000, group 3
+Fabric reset         ``hresetn``                   hclk   in   500          3,000, group 3
+Scan inputs          ``scan_in``                   own    in   500          3,000, first group
+Scan outputs         ``scan_out``                  own    out  500          3,000, last group
+===================  ============================  =====  ===  ===========  ==================
+
+The hold budget is 0 ps on every port. In both modes every input is driven by
+a ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF. In functional
+mode a scan end counts from its own clock, that of the flop it reaches
+(``clk``, or ``hclk`` in the fabric domain). ``scan_en`` is held in each mode
+and has no budget. On the routed block the worst functional setup slack is
++23.1 ps at SS, the worst hold slack +11.9 ps at FF, and the worst issue
+output has +122.7 ps at SS (r05).
+
+Scan
+----
+
+The 7,114 flops are in 16 chains in four groups, each group on its own scan
+clock. Chains run group by group in edge order (0, 1, 2, 3) and are cut at
+equal lengths, 444 or 445 flops (r05). Group 0 holds the predictor and every
+flop that reaches an SRAM pin, group 1 dispatch and the entry fields, group 2
+the dependence matrix, and group 3 the age matrix, select, issue, the
+registers and the fabric domain. Flops are moved between neighbouring groups
+to bring them within 5% of each other, but flops at the ports keep their
+unit's group.
+
+=====  =====  ===================  ====================  ===============
+Group  Flops  ``scan_in`` bits     ``scan_out`` bits     Lockup latch
+=====  =====  ===================  ====================  ===============
+0      1,761  0 to 3               0 to 2                chain 3, 0 to 1
+1      1,831  4 to 8               3 to 7                chain 8, 1 to 2
+2      1,761  9 to 12              8 to 11               chain 12, 2 to 3
+3      1,761  13 to 15             12 to 15              none
+=====  =====  ===================  ====================  ===============
+
+Flop counts are (r05). Chains 3, 8 and 12 cross from one group to the next
+through a ``DLLx1`` lockup latch clocked by the launching group's clock. That
+clock is still high when the next group's edge comes 2.5 ns later, so the
+latch still holds the previous bit when the next group captures. No chain
+crosses from group 3 to group 0. Some chains invert, and the scan definition
+gives each chain's output polarity.
+
+Shift runs at 100 MHz. A full load of the longest chain takes 445 shift
+cycles, 4.45 us. In shift every path between groups is timed from the
+launching group's edge to the capturing group's next edge, 2.5, 5.0 or 7.5 ns
+later, and the ports are timed at 3,000 ps against the scan clock of their
+group. The bank wrappers hold the chip enable of every SRAM bank low while
+``scan_en`` is high, so no bank is read or written in shift. The banks are not
+in the chains.
+
+Power
+-----
+
+At the testbench's sustained workload, which offers four micro-ops every
+cycle, the block takes 43.4 mW, of which the eight banks take 20.6 mW (r05).
+
+======================  ============
+Part                    Power (mW)
+======================  ============
+SRAM banks              20.61
+Combinational logic     9.89
+Sequential cells        8.95
+Clock network           3.98
+Total                   43.43
+of which leakage        1.23
+======================  ============
+
+All figures are (r05). The power was computed at the typical corner in
+functional mode, with the activity of a 3,416 ns run of the testbench's
+workload that annotated every pin. That simulation has no cell delays, so
+glitch power is left out. The bank figure is what their Liberty view gives
+with the bank clocks ungated, and it is an estimate (see below).
+
+SRAM model
+----------
+
+The kit's ``fakeram_256x64`` has a Liberty view at one typical condition
+(0.7 V, 25 C), with a flat 218 ps clock-to-output and 50 ps setup and hold,
+and no layout. The same view serves both corners and both modes, with a 10%
+derate on the banks' own delays. Every figure on a path to or from a bank,
+the bank power, and the IR drop that rests on it are therefore estimates. In
+the block's GDS each bank is only its LEF abstract, pins and obstructions, so
+you must merge the ``fakeram_256x64`` layout into the chip's GDS.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/`` from the final
+layout in ``build/flow/final/``, without rerunning the flow. It reads every
+view back before it lists them in ``MANIFEST.txt``, and it stops if the GDS is
+older than the final database. ``make signoff`` ends with the same target.
+After sign-off and the project's checks, ``make handoff-reports`` adds the IR
+results of both modes and a comparison of each timing model with flat timing
+of the block. ``make views`` copies the abstract and the four timing models
+into ``views/``, where they are committed.
+
+=====================  ===========================  ===========================
+View                   ``build/handoff/``           ``views/``
+=====================  ===========================  ===========================
+Layout                 ``galatia_iq.gds``
+Abstract               ``galatia_iq.lef``           ``galatia_iq.lef``
+Timing, func, SS       ``galatia_iq_func_ss.lib``   ``galatia_iq_func_ss.lib``
+Timing, func, FF       ``galatia_iq_func_ff.lib``   ``galatia_iq_func_ff.lib``
+Timing, shift, SS      ``galatia_iq_shift_ss.lib``  ``galatia_iq_shift_ss.lib``
+Timing, shift, FF      ``galatia_iq_shift_ff.lib``  ``galatia_iq_shift_ff.lib``
+Parasitics, SS and FF  ``galatia_iq_ss.spef``,
+                       ``galatia_iq_ff.spef``
+Netlist                ``galatia_iq.v``
+Scan definition        ``galatia_iq_scan.txt``
+Constraints            ``galatia_iq_func.sdc``,
+                       ``galatia_iq_shift.sdc``
+IR drop, both modes    ``ir_results.txt``,
+                       ``ir_func.png``,
+                       ``ir_shift.png``
+Model comparison       ``model_check.txt``
+=====================  ===========================  ===========================
+
+The timing models are written from the routed block with its extracted
+wires, one mode and corner a session. Their checks and output delays count
+from the clock pins with the block's tree inside, and their clock tree path
+arcs give the insertion delay. Path exceptions given with ``-to`` are left out
+of them, which can make a model tighter than the block. The kit has one set
+of extraction rules, so both SPEF files hold the same resistance and
+capacitance. The constraints are self-contained. Each port budget counts from
+a named reference register, the one nearest its clock's mean arrival at SS,
+and the shift constraints carry the chain summary of the final netlist.
+
+What was not checked
+--------------------
+
+* No single sign-off run has passed every check. The outline was frozen in
+  the flow settings after r05, so the next rebuild redoes every stage.
+* The views have not been used in any chip-level timing, floorplan or IR
+  analysis. They were only read back by the block's own checks.
+* The SRAM has no layout. DRC and LVS took each bank as a black box of its
+  LEF pins, and the SRAM timing and power rest on one typical view.
+* LVS traced the metal and vias to the cells' pins and extracted no device,
+  because the kit has no LVS deck. The kit has no antenna rules.
+* The DRC deck ran on 66 of the die's 330 windows, and 55,637 markers in 11
+  rules that stock blocks also break were not judged (r05).
+* Power and IR drop were computed at the typical corner, and IR drop is
+  static only. No dynamic drop and no electromigration analysis was run.
+* The slow and fast corners use the same extracted parasitics.
+* Equivalence was proved with ``scan_en`` low only, without ``scan_out``. One
+  compare point (``rn_ready``) rests on random simulation (r05).
+* Clock domain crossings were searched in functional mode only.
+* Scan shift and capture were simulated on the final netlist without cell
+  delays. No test patterns were generated and no fault coverage is known.
