@@ -211,4 +211,10 @@ signoff: final bumps
 	$(MAKE) checks clock-spread SPREAD_DB=$(FINAL)/$(TOP).odb SCAN_NETLIST=$(FINAL)/$(TOP).v \
 	  SLVT_DESIGN=$(FINAL)/$(TOP).def IR_DB=$(FINAL)/$(TOP).odb
 	$(MAKE) handoff-reports handoff-negative cell-growth pictures
-.PHONY: ci signoff
+
+# Release
+# Runs the sign-off command at its release bars on the build that make signoff left,
+# which also plants the faults of the project's own checks.
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
+.PHONY: ci signoff release
