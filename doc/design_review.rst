@@ -61,13 +61,13 @@ First review of the plan
      - The added macro power is removed. Bank clocks stay ungated so that the
        Liberty figure stands.
      - macro power in the sign-off power report: 20.6 mW for the eight
-       banks in run r05
+       banks in run r06
    * - Scan clock edges coincided: with 50% duty each falling edge landed on
        another group's rising edge.
      - medium
      - Each scan clock is high for 3.75 ns, so the eight edges of a shift
        cycle are 1.25 ns apart.
-     - shift constraints; scan shift simulation on the final netlist (r05)
+     - shift constraints; scan shift simulation on the final netlist (r06)
    * - Reset of one domain during a register transfer: ``hresetn`` after the
        request rose cleared address and data while the core used them, and
        ``rst_n`` could clear the acknowledge so that the fabric returned
@@ -84,7 +84,8 @@ First review of the plan
      - The flow's constraints leave ``scan_en`` free with the functional and
        scan clocks exclusive behind the multiplexers. Only the sign-off modes
        hold ``scan_en``.
-     - shift hold at the fast corner in sign-off: +11.9 ps in r05
+     - shift hold at the fast corner in sign-off: worst hold +11.7 ps in
+       r06
    * - The cell ceiling of 100,000 with the size check's ratio of 1.5 lets
        synthesis reach 150,000 cells.
      - low
@@ -139,14 +140,14 @@ Second review of the plan
      - The tester holds ``clk`` and ``hclk`` low from 20 ns before until
        20 ns after each ``scan_en`` change, and pulses capture only with
        ``scan_en`` steady.
-     - shift, capture and shift simulation on the final netlist (r05)
+     - shift, capture and shift simulation on the final netlist (r06)
    * - The IR model had twice the bumps of a 50 um array, at positions that
        the block chose.
      - medium
      - One 50 um array with VDD and VSS alternating, analysed at the worst
        offset of the array over the block in both modes.
      - floorplan drop estimate over offsets; sign-off ``ir`` (1.92% in
-       r05); shift IR (0.23% in r05)
+       r06); shift IR (0.23% in r06)
 
 Review of the specification
 ---------------------------
@@ -176,7 +177,7 @@ reader who got only the requirements and the specification.
      - The layout scripts move flops between neighbouring groups to within
        5%, and the 16 chains are cut at equal lengths across the group order
        with lockup latches where they cross.
-     - floorplan and scan check in CI; scan shift simulation (r05)
+     - floorplan and scan check in CI; scan shift simulation (r06)
    * - Unnumbered sequence: lookahead groups 0, 2, 4, 6, 0 meet the
        eight-outstanding rule, and an L4 and an L0 of number 0 fall in one
        cycle.
@@ -196,7 +197,7 @@ reader who got only the requirements and the specification.
      - medium
      - All six clocks are held low from 20 ns before to 20 ns after each
        ``scan_en`` change.
-     - shift, capture and shift simulation on the final netlist (r05)
+     - shift, capture and shift simulation on the final netlist (r06)
    * - The issue-output budget ignored clock-to-output and derate.
      - medium
      - Budgets count from the mean arrival. About 450 ps remain for a
@@ -207,8 +208,8 @@ reader who got only the requirements and the specification.
      - medium
      - The group trees are balanced at their roots to within 20 ps at both
        corners.
-     - the clock script's spread report (12.1 ps at SS and 8.0 ps at FF on
-       a routed trial layout)
+     - the clock script's spread report (12.3 ps at SS and 2.2 ps at FF in
+       r06)
    * - M9 straps farther apart than a pad leave a bump with no strap of its
        rail at some offsets.
      - medium
@@ -240,3 +241,47 @@ cycle after the flush, grants of the flush cycle made normally, no chain from
 group 3 to group 0, hold budgets of 0, a read returning the value at the start
 of the access cycle, an abandoned transfer at ``hresetn``, ``rn_port`` of 0 to
 5 only, and the group of the flops that reach the SRAM pins.
+
+Reading of the signed-off layout
+--------------------------------
+
+After run r05 the landed design was read again, with the same aim of showing
+each fault with a case. None of these changed the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - The shift constraints relaxed every path between groups into
+       functional inputs to 10 ns and cut its hold check, 22,224 excepted
+       endpoints in r05, although the staggered edges leave 2.5 ns or more
+       for each.
+     - medium
+     - The relaxation is removed. The one path that then failed, ``rst_n``
+       into the predictor's reset register in group 0, now counts from
+       ``scan_clk1``.
+     - sign-off ``slack`` in shift and ``exceptions`` (710 excepted
+       endpoints in r06, all functional)
+   * - The layout picture showed the supply grid and little else.
+     - low
+     - The pictures draw cells by unit, the macros' pin edges, pins by side,
+       the M7 bands, the global-route congestion and the worst path.
+     - ``make pictures`` in r06
+   * - Cells grew 18% from synthesis to placement without a breakdown, and
+       no figure showed that shift hold repair spares functional setup.
+     - low
+     - ``make cell-growth`` sorts every added cell by kind and times the
+       functional setup through each shift hold buffer and its parent net.
+     - r06 record: +25.8 ps through the worst parent, the block's own worst
+   * - The Makefile named a tool in a build folder.
+     - low
+     - Renamed after the step.
+     - no tool name outside ``tools/``
+   * - The whole sign-off had never run with the locked limits beside it.
+     - low
+     - r06 ran from a clean checkout with them.
+     - ``lock`` and ``goals`` pass in r06

@@ -8,10 +8,10 @@ staggered-clock scan in four groups and 16 chains. The behaviour behind the
 ports is in the *Galatia-IQ specification* and the *Galatia-IQ interface
 reference*. These notes give what you need to place the block in the core.
 
-The block is not signed off yet. Run r05, on the layout of commit 637c93e,
-passed every check of the sign-off command but one structural check on the
-scan lockup latches, which passed alone once the latches were listed. Every
-measured figure below is from that run and carries the tag (r05).
+The block is signed off. Run r06, a whole rebuild of commit 19399d8 from a
+clean checkout, gave SIGNOFF PASS with the project's own checks passing on
+the same layout, and release 1.0 was made from it. Every measured figure
+below is from that run and carries the tag (r06).
 
 Outline and pins
 ----------------
@@ -19,17 +19,17 @@ Outline and pins
 The outline is a 3:2 rectangle, 217.458 x 144.720 um (31,470 um2), frozen
 with the RTL. The standard-cell core lies inside a 2.16 um margin. The eight
 SRAM banks, 16.72 x 42 um each, stand in four mirrored pairs along the north
-edge between y = 100.464 and 142.464 um (r05).
+edge between y = 100.464 and 142.464 um (r06).
 
 .. figure:: ../runs/layout.png
    :width: 100%
 
-   The routed block with its pins by side (r05).
+   The routed block with its pins by side (r06).
 
 Every signal pin is a 0.024 x 0.084 um rectangle on the die edge, on M5 on
 the north and south sides and on M4 on the east and west sides. The pins of a
 side are spread evenly over the core span and snapped to the routing tracks.
-The counts below are read from the final DEF (r05).
+The counts below are read from the final DEF (r06).
 
 ========  =====  ====  ======================  ===========================
 Side      Layer  Pins  Span along the edge     Spacing
@@ -77,12 +77,12 @@ tracks is kept free for the core's result buses. The floorplan places 78
 bands, each the full height of the die, from x = 3.712 to 212.512 um. A band
 is 14 or 15 tracks wide (0.864 or 0.928 um) and the bands repeat about every
 2.70 um, midway between the M5 strap pairs. Together they hold 1,133 of the
-3,398 M7 tracks at the 0.064 um pitch, 33.3% (r05).
+3,398 M7 tracks at the 0.064 um pitch, 33.3% (r06).
 
 The block has no M7 metal in the bands, and the power vias from M6 up to M8
 stand only outside them. The abstract obstructs M1 to M7 over the whole die
 except around the pins and, on M7, leaves the bands open. Read back from
-``galatia_iq.lef``, the open bands are 32.2% of the width (r05). Route the
+``galatia_iq.lef``, the open bands are 32.2% of the width (r06). Route the
 result buses straight across the block, north to south, on M7 inside the
 bands. Keep them on M7 over the block, because M6 and below are obstructed
 and M8 and M9 carry the block's power grid.
@@ -98,7 +98,7 @@ only, and the block's supply pins are its M9 straps, with the M8 straps below
 them given as pin shapes too.
 
 =====  ==========  ==========  ===============  =============================
-Layer  Direction   Width (um)  Pitch of a rail  Positions (r05)
+Layer  Direction   Width (um)  Pitch of a rail  Positions (r06)
 =====  ==========  ==========  ===============  =============================
 M8     horizontal  1.6         8.0 um           VSS at y = 4.16 + 8k um (18),
                                                 VDD at y = 8.16 + 8k um (17)
@@ -124,7 +124,7 @@ The functional search stepped the array by 3 um in x and 10 um in y on an
 estimate at an input activity of 0.1. At the worst offsets, which sign-off
 used (VDD at 96, 10 um and VSS at 75, 10 um), the bump rows lie at y = 10, 60
 and 110 um. The top of the macro band is then about 32 um above the last row,
-and the worst drop is found there, at the bank clock buffers (r05). Other
+and the worst drop is found there, at the bank clock buffers (r06). Other
 alignments of the same array gave less drop. A larger pitch, smaller pads, or
 bumps of one rail next to each other are not covered by the analysis.
 
@@ -137,11 +137,11 @@ as 2.4% at the workload's power because static drop scales with current.
 =======  =====================================  ===========================
 Mode     Assumed                                Worst static drop
 =======  =====================================  ===========================
-func     43.4 mW, the activity of the           VDD 1.92% (13.5 mV),
-         sustained workload at the typical      VSS 1.85% (12.9 mV) (r05)
+func     43.5 mW, the activity of the           VDD 1.92% (13.5 mV),
+         sustained workload at the typical      VSS 1.84% (12.9 mV) (r06)
          corner, 15 source points per rail
-shift    6.39 mW, every scan flop toggling in   VDD 0.225% (1.58 mV),
-         half the cycles of its group clock,    VSS 0.205% (1.43 mV) (r05)
+shift    6.45 mW, every scan flop toggling in   VDD 0.227% (1.59 mV),
+         half the cycles of its group clock,    VSS 0.206% (1.44 mV) (r06)
          offsets in 25 um steps
 =======  =====================================  ===========================
 
@@ -187,18 +187,18 @@ measured from the clock pin.
 =============  ========  ========  ========
 Clock          SS (ps)   TT (ps)   FF (ps)
 =============  ========  ========  ========
-``clk``        229.3     176.5     148.6
-``hclk``       120.3     90.4      74.5
-``scan_clk0``  211.1     163.6     138.6
-``scan_clk1``  211.2     163.7     138.7
-``scan_clk2``  197.8     152.4     128.3
-``scan_clk3``  212.5     161.2     133.5
+``clk``        228.2     175.7     147.8
+``hclk``       119.9     90.2      74.6
+``scan_clk0``  208.2     161.2     136.5
+``scan_clk1``  210.8     163.5     138.6
+``scan_clk2``  198.3     152.9     128.7
+``scan_clk3``  210.8     159.9     132.4
 =============  ========  ========  ========
 
-All arrivals are (r05). The four group trees are balanced at their roots to
-within the specification's 20 ps, and their means lie 11.7 ps apart at SS
-and 1.4 ps apart at FF (r05). The skew over the port registers of ``clk`` is
-9.8 ps at SS (r05), and the worst clock slew is 30.4 ps at TT (r05).
+All arrivals are (r06). The four group trees are balanced at their roots to
+within the specification's 20 ps, and their means lie 12.3 ps apart at SS
+and 2.2 ps apart at FF (r06). The skew over the port registers of ``clk`` is
+8.8 ps at SS (r06), and the worst clock slew is 30.7 ps at TT (r06).
 
 Resets
 ------
@@ -239,7 +239,7 @@ Port budgets
 A budget is the part of the clock period outside the block, measured from the
 mean clock arrival at the block's registers, so the block's insertion delay
 is not charged to it. At SS, for example, rename inputs must be valid at the
-pins 229.3 + 440 = 669.3 ps after the ``clk`` edge at the clock pin (r05).
+pins 228.2 + 440 = 668.2 ps after the ``clk`` edge at the clock pin (r06).
 Issue outputs are valid by 1,111 - 35 - 500 = 576 ps after the arrival at the
 registers.
 
@@ -254,7 +254,7 @@ Retirement training  ``tr_*``                      clk    in   550          3,00
 Issue                ``iss_*``                     clk    out  500          3,000, group 3
 AHB-Lite inputs      ``ahb_*``                     hclk   in   1,250        3,000, group 3
 AHB-Lite outputs     ``ahb_*``                     hclk   out  1,250        3,000, group 3
-Core reset           ``rst_n``                     clk    in   500          3,000, group 3
+Core reset           ``rst_n``                     clk    in   500          3,000, group 1
 Fabric reset         ``hresetn``                   hclk   in   500          3,000, group 3
 Scan inputs          ``scan_in``                   own    in   500          3,000, first group
 Scan outputs         ``scan_out``                  own    out  500          3,000, last group
@@ -265,15 +265,16 @@ a ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF. In functional
 mode a scan end counts from its own clock, that of the flop it reaches
 (``clk``, or ``hclk`` in the fabric domain). ``scan_en`` is held in each mode
 and has no budget. On the routed block the worst functional setup slack is
-+23.1 ps at SS, the worst hold slack +11.9 ps at FF, and the worst issue
-output has +122.7 ps at SS (r05).
++25.8 ps at SS, the worst hold slack +11.7 ps at FF, and the worst issue
+output has +151.3 ps at SS (r06). In shift the worst setup slack is +1,525.1 ps at SS and the
+worst hold slack +11.7 ps at FF (r06).
 
 Scan
 ----
 
 The 7,114 flops are in 16 chains in four groups, each group on its own scan
 clock. Chains run group by group in edge order (0, 1, 2, 3) and are cut at
-equal lengths, 444 or 445 flops (r05). Group 0 holds the predictor and every
+equal lengths, 444 or 445 flops (r06). Group 0 holds the predictor and every
 flop that reaches an SRAM pin, group 1 dispatch and the entry fields, group 2
 the dependence matrix, and group 3 the age matrix, select, issue, the
 registers and the fabric domain. Flops are moved between neighbouring groups
@@ -289,7 +290,7 @@ Group  Flops  ``scan_in`` bits     ``scan_out`` bits     Lockup latch
 3      1,761  13 to 15             12 to 15              none
 =====  =====  ===================  ====================  ===============
 
-Flop counts are (r05). Chains 3, 8 and 12 cross from one group to the next
+Flop counts are (r06). Chains 3, 8 and 12 cross from one group to the next
 through a ``DLLx1`` lockup latch clocked by the launching group's clock. That
 clock is still high when the next group's edge comes 2.5 ns later, so the
 latch still holds the previous bit when the next group captures. No chain
@@ -300,7 +301,9 @@ Shift runs at 100 MHz. A full load of the longest chain takes 445 shift
 cycles, 4.45 us. In shift every path between groups is timed from the
 launching group's edge to the capturing group's next edge, 2.5, 5.0 or 7.5 ns
 later, and the ports are timed at 3,000 ps against the scan clock of their
-group. The bank wrappers hold the chip enable of every SRAM bank low while
+group. ``rst_n`` feeds reset registers in groups 0, 1 and 3 and counts from
+``scan_clk1``, so that each of them captures at least 5 ns after it. The bank
+wrappers hold the chip enable of every SRAM bank low while
 ``scan_en`` is high, so no bank is read or written in shift. The banks are not
 in the chains.
 
@@ -308,20 +311,20 @@ Power
 -----
 
 At the testbench's sustained workload, which offers four micro-ops every
-cycle, the block takes 43.4 mW, of which the eight banks take 20.6 mW (r05).
+cycle, the block takes 43.5 mW, of which the eight banks take 20.6 mW (r06).
 
 ======================  ============
 Part                    Power (mW)
 ======================  ============
-SRAM banks              20.61
-Combinational logic     9.89
-Sequential cells        8.95
-Clock network           3.98
-Total                   43.43
-of which leakage        1.23
+SRAM banks              20.62
+Combinational logic     9.94
+Sequential cells        9.01
+Clock network           3.97
+Total                   43.53
+of which leakage        1.25
 ======================  ============
 
-All figures are (r05). The power was computed at the typical corner in
+All figures are (r06). The power was computed at the typical corner in
 functional mode, with the activity of a 3,416 ns run of the testbench's
 workload that annotated every pin. That simulation has no cell delays, so
 glitch power is left out. The bank figure is what their Liberty view gives
@@ -344,7 +347,8 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the final
 layout in ``build/flow/final/``, without rerunning the flow. It reads every
 view back before it lists them in ``MANIFEST.txt``, and it stops if the GDS is
-older than the final database. ``make signoff`` ends with the same target.
+older than the final database. ``make signoff`` builds them before the sign-off command, whose ``rebuilt``
+check holds the committed copies in ``views/`` equal to them.
 After sign-off and the project's checks, ``make handoff-reports`` adds the IR
 results of both modes and a comparison of each timing model with flat timing
 of the block. ``make views`` copies the abstract and the four timing models
@@ -384,21 +388,19 @@ and the shift constraints carry the chain summary of the final netlist.
 What was not checked
 --------------------
 
-* No single sign-off run has passed every check. The outline was frozen in
-  the flow settings after r05, so the next rebuild redoes every stage.
 * The views have not been used in any chip-level timing, floorplan or IR
   analysis. They were only read back by the block's own checks.
 * The SRAM has no layout. DRC and LVS took each bank as a black box of its
   LEF pins, and the SRAM timing and power rest on one typical view.
 * LVS traced the metal and vias to the cells' pins and extracted no device,
   because the kit has no LVS deck. The kit has no antenna rules.
-* The DRC deck ran on 66 of the die's 330 windows, and 55,637 markers in 11
-  rules that stock blocks also break were not judged (r05).
+* The DRC deck ran on 66 of the die's 330 windows, and 55,720 markers in 11
+  rules that stock blocks also break were not judged (r06).
 * Power and IR drop were computed at the typical corner, and IR drop is
   static only. No dynamic drop and no electromigration analysis was run.
 * The slow and fast corners use the same extracted parasitics.
 * Equivalence was proved with ``scan_en`` low only, without ``scan_out``. One
-  compare point (``rn_ready``) rests on random simulation (r05).
+  compare point (``rn_ready``) rests on random simulation (r06).
 * Clock domain crossings were searched in functional mode only.
 * Scan shift and capture were simulated on the final netlist without cell
   delays. No test patterns were generated and no fault coverage is known.
