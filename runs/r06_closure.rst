@@ -141,8 +141,41 @@ a functional hold buffer                         ``hold13250``           +72.4 p
 
 The worst functional path through a net that a shift buffer branches from is
 the block's worst path, +25.8 ps, and the branch adds one buffer input to
-that net. The per-chain table and every buffer are in
-``build/reports/shift_hold.rst`` and ``shift_hold.rpt``. The cost of the
+that net. By chain, with the worst buffer of each and the functional setup
+at SS through it and through its parent net:
+
+=====  ======================  =======  ==================  ==========  ===========
+Chain  Crossing                Buffers  Worst buffer        Setup (ps)  Parent (ps)
+=====  ======================  =======  ==================  ==========  ===========
+0      group 0                      12  hold15745               +879.1       +185.5
+0      scan_in to group 0            3  hold13650               +355.7      no path
+1      group 0                      13  hold15897               +899.9        +47.4
+1      scan_in to group 0            2  hold14309               +343.6      no path
+2      group 0                      32  hold15877               +910.2        +45.7
+2      scan_in to group 0            1  hold14317               +351.9      no path
+3      group 0                       2  hold15247               +958.8        +64.9
+3      group 1                       1  scan_branch13021        +974.7       +244.8
+4      group 1                      21  hold15536               +926.0       +181.7
+5      group 1                      74  hold11853               +920.1        +25.8
+6      group 1                      35  scan_branch12977        +928.0        +30.2
+7      group 1                       6  hold15653               +916.6       +191.3
+8      group 1                       4  hold15007               +974.0        +39.7
+8      group 2                       6  hold15885               +897.1       +219.2
+8      scan_in to group 1            2  hold14712               +366.9      no path
+9      group 2                      78  hold15863               +904.2       +135.0
+9      scan_in to group 2            2  hold15525               +369.6      no path
+10     group 2                      22  hold15872               +898.7       +241.3
+11     group 2                      12  hold15846               +903.6       +262.4
+12     group 3                      76  hold13884               +843.1        +38.2
+13     group 3                       4  hold15254               +892.6       +348.9
+13     scan_in to group 3            4  hold14511              +1745.8      no path
+14     group 3                       7  hold15894               +899.8       +527.0
+14     scan_in to group 3            2  hold11815               +339.1      no path
+15     scan_in to group 3            1  hold15904               +304.8      no path
+=====  ======================  =======  ==================  ==========  ===========
+
+Every one of the 422 buffers is listed in ``r06_shift_hold.txt``, with its
+setup and hold in functional mode, its parent net and the loads there. The cost of the
 branch in picoseconds was not measured, because the path was not timed
 with the branch removed.
 
