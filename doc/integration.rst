@@ -375,6 +375,25 @@ IR drop, both modes    ``ir_results.txt``,
 Model comparison       ``model_check.txt``
 =====================  ===========================  ===========================
 
+``make handoff-reports`` times every port arc of each model and the same
+ports of the flat block on the sign-off's parasitics, at the model's corner
+and mode. A model may read optimistic by at most 5 ps or 3% of the value,
+because that can hide a violation in the chip, and pessimistic by at most
+20 ps or 5%, inside the 35 ps setup uncertainty. All four are within it
+(r06):
+
+==========  ========  ===================  ======================================
+Model       Checks    Worst optimistic     Worst pessimistic
+==========  ========  ===================  ======================================
+func, SS    1,674     0.3 ps (setup)       16.1 ps (minimum output delay)
+func, FF    1,674     0.1 ps (setup)       9.3 ps (minimum output delay)
+shift, SS   2,160     0.2 ps (setup)       17.2 ps (minimum output delay)
+shift, FF   2,160     0.1 ps (setup)       9.3 ps (minimum output delay)
+==========  ========  ===================  ======================================
+
+The models' clock-to-output arcs carry no on-chip variation derate, so apply
+your own cell-delay derate to them, as the comparison does.
+
 The timing models are written from the routed block with its extracted
 wires, one mode and corner a session. Their checks and output delays count
 from the clock pins with the block's tree inside, and their clock tree path

@@ -34,7 +34,10 @@ shift_overclock     scan clocks at 2 GHz in the shift constraints    ``FAIL ir_s
 ==================  ===============================================  ===================
 
 Every figure equalled r06's, as ``record`` found, and the committed abstract
-and the four timing models equalled the views built in r06. The layout, the
+and the four timing models equalled the views built in r06. In r06 each view
+was read back, and each model's port arcs were within 0.3 ps of flat timing
+on the optimistic side and 17.2 ps on the pessimistic side (the integration
+notes, section *Hand-off views*, give them by model). The layout, the
 views and every figure of the README therefore come from one database.
 
 Before the release the shift drop check's bad input was the bare power
