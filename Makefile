@@ -184,6 +184,7 @@ include scripts/pictures.mk
 include flow/handoff.mk
 include flow/bumps.mk
 include scripts/reports.mk
+include scripts/activity.mk
 
 # Continuous integration
 # The bench with its coverage and mutants, the flow through placement with its checks and
