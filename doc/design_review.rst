@@ -285,3 +285,161 @@ each fault with a case. None of these changed the architecture.
      - low
      - r06 ran from a clean checkout with them.
      - ``lock`` and ``goals`` pass in r06
+
+Review of the clock gating plan
+-------------------------------
+
+Release 1.1 gates the clocks of registers that hold their value for most
+cycles, and of the predictor banks (see *Clock gating* in the specification).
+The clock gating section was reviewed the same way, by two readers who got
+only the requirements and that section, one working function, reset and scan,
+the other timing, clock trees and power. The first nine rows are the cases
+that the work began from. Runs r09 and r10 are the sign-off and release runs of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - Dependence rows gated on dispatch alone. Entries 5 and 6 wait on
+       entry 2, which fires while 6 loses select. Bit 2 of row 6 never
+       clears, so 6 never requests again.
+     - serious
+     - A row's gate also opens when a set bit of the row has its column
+       firing, ``write_enable[r] | |(row & fire)``.
+     - ``test=chains``, ``test=window``, ``test=random``, gate-level runs of
+       every test in r09
+   * - Age rows gated on dispatch into their own entry. Bit (3,7) lives in
+       row 3 but is set when entry 7 is written, so with row 3 closed, 7
+       wins over the older 3.
+     - serious
+     - The age matrix is not gated. A row gate would open on any write at
+       or above its row, which the workload measures at 60% of the flop
+       cycles, for about 0.3 mW.
+     - ``make gate-activity``, ``test=starvation``, ``test=random``
+   * - Clears other than dispatch and reset lost behind a gate opened only
+       on its load, such as the predictor's L0 clear of the result table
+       and flush.
+     - serious
+     - Each gate's enable lists every condition that changes its flops.
+       The result table, valid bits and fire delay registers, which flush
+       and L0 clear, are not gated.
+     - ``test=flush``, ``test=predictor``, ``test=resets``, the unknown
+       output check after reset
+   * - ``ld_cancel`` at a gate enable: 610 ps of input delay and 400 ps of
+       logic against the period less uncertainty, gate setup and the gate's
+       earlier clock.
+     - serious
+     - No load-port signal reaches an enable. The ready bits are not gated.
+       The only port-fed enable is the fabric request gate's.
+     - clock gating checks in sign-off timing at SS (r09)
+   * - Gate delay in the wakeup-select loop hidden by group means. A gate
+       near its loads adds 35 to 75 ps to gated entry and dependence flops
+       while the grant registers stay ungated.
+     - serious
+     - Gated branches are balanced against the ungated flops of their group,
+       and the spread check judges the gated mean, every gate's own flops
+       and every bank pin against the group's ungated mean.
+     - ``make clock-spread`` at SS and FF, worst loop path in r09
+   * - Group balance against port-tied flops. Group 1 holds 1,831 flops
+       that must keep their group, and one gate per entry would pin 400
+       free flops there, 27% above the other groups.
+     - serious
+     - Each entry has one gate for the fields that reach the issue outputs
+       and one for the free fields. A free gate moves with all its flops.
+     - group sizes of the scan stitching in r09 (1,761, 1,831, 1,761,
+       1,761), chain lengths
+   * - Bank gate in series with the bank's clock buffer would add 18 to
+       45 ps to the bank clock, and with it about 1,000 hold buffers on the
+       bank inputs.
+     - minor
+     - The gate takes the buffer's place at the same level of the group 0
+       tree.
+     - hold buffers by cause before and after (``make hold-causes``)
+   * - A fabric gate on a group tree would clock the handshake registers
+       from ``clk``.
+     - minor
+     - The fabric gates hang on the ``hclk`` tree and never move.
+     - ``crossings`` in r09, ``test=registers``
+   * - The target. Flop gating alone was estimated at 2.9 to 4 mW, and the
+       banks' clock energy decides the rest at a duty not yet measured.
+     - budget
+     - Enable duty and change share of every candidate measured on the
+       release 1.0 workload before the RTL change. The target, 38.0 mW, is
+       a goal of the sign-off configuration. Bank figures are estimates.
+     - ``make gate-activity``, ``power`` and ``goals`` in r09
+   * - A reset of one domain alone reloads the handshake registers. With
+       every gate open in reset and the load multiplexers gone, a fabric
+       reset during a write to THRESH loads the next bus address (CTRL) and
+       data, and the core writes them.
+     - serious
+     - Only gates whose flops have a synchronous reset open in reset. The
+       fabric request and register response gates stay closed, and their
+       flops keep their value.
+     - ``test=resets`` (each reset alone in each cycle of a read and of a
+       write)
+   * - The fabric gates were given a group called "fabric", and no group
+       held the ``hclk`` flops in shift.
+     - minor
+     - The ``hclk`` tree carries ``scan_clk3`` in shift, so the fabric gates
+       and flops are in group 3 and are never moved.
+     - scan stitching in r09, the scan shift check
+   * - The response gate's duty (0.003) is below the reset-only duty of the
+       configuration gate (0.007).
+     - budget
+     - No fault in the figure: after the previous row the response gate has
+       no reset term. The total was corrected to 32.4 mW.
+     - ``make gate-activity``
+   * - The bank gate does not keep the bank clock arrival. An ``ICGx4``
+       arrives 6.8 ps later at FF than the ``BUFx6f`` it replaces, and gives
+       80 ps of slew at SS against the 60 ps limit.
+     - serious
+     - The bank gate is an ``ICGx6p67DC``, 5.7 ps earlier at SS and 3.6 ps
+       at FF, with a 49 ps slew.
+     - bank pin rows of ``make clock-spread``, ``clocks`` in r09
+   * - The bank chip enable loses 50 to 60 ps, because it now meets the
+       gate's setup at the gate's earlier clock pin, and the kit's gate
+       setup is 43 to 77 ps, not 30.
+     - budget
+     - The specification budgets the bank enable against its release 1.0
+       slack and uses the kit's setup in every enable budget.
+     - clock gating checks in sign-off timing at SS (r09)
+   * - The spread check averages one late branch away: one of 20 row gates
+       30 ps late moves the gated mean by 1.5 ps.
+     - serious
+     - The check also judges each gate's own flops and each bank pin
+       against the group's ungated mean.
+     - ``make clock-spread``, seen to fail on a bad input
+   * - The 20 ps bar at FF allows more skew than the 11.7 ps hold margin of
+       release 1.0.
+     - serious
+     - Not taken as a tighter bar. The bar is a check of the tree builder.
+       Hold is judged path by path, with extracted clock arrivals, by the
+       sign-off timing at SS and FF in both modes.
+     - hold in ``slack`` (r09)
+   * - The bank saving exists only in the power model, since the bank view
+       charges its clock energy whatever the chip enable.
+     - budget
+     - Stated wherever the figure appears. The flops alone would leave
+       39.1 mW, above the target.
+     - ``power`` in r09
+   * - The IR floor of the banks holds only through input-pin energy: a
+       bank read every cycle gives 2.468 mW.
+     - minor
+     - Not taken. The reading left out the view's 0.13 mW of leakage. At an
+       access share *a* the view gives 2.42 *a* + 0.13 mW, at least
+       2.5 *a* for every share.
+     - ``ir`` in r09
+   * - The dependence row enable adds one gate input per row, about 20 fF,
+       to each fire column of the loop.
+     - minor
+     - No change. The loop's worst path is given before and after.
+     - setup in ``slack`` (r09)
+   * - The age matrix saving was overstated (0.4 mW).
+     - minor
+     - Corrected to 0.3 mW. The decision stands.
+     - ``make gate-activity``

@@ -526,7 +526,8 @@ group 2 the dependence matrix, and group 3 the age matrix, select, issue,
 registers and the fabric domain. These units are not of equal size (the run log gives
 their flop counts), so the layout scripts move flops of the
 larger groups onto the clock of a smaller neighbouring group until the groups
-are within 5% of each other. Flops fed by an input port, or driving an
+are within 5% of each other. A clock gate moves with all its flops, by moving its
+clock pin, or not at all. Flops fed by an input port, or driving an
 output port, keep their unit's group, so that the shift constraints time each
 port against one group. The flops are then ordered group by group in
 edge order (0, 1, 2, 3) and cut into 16 chains of equal length (within one
@@ -560,6 +561,183 @@ dispatch and entries in group 1, and select, issue and registers in group 3).
 It counts from ``scan_clk1``, the clock from which every one of these
 registers has its capture edge at least 5 ns later.
 
+Clock gating
+------------
+
+Registers that hold their value for most cycles, and the predictor banks, are
+clocked through integrated clock gates. Each gate is an ``iq_clock_gate``
+around the kit's ``ICGx*`` cell. Its enable is a hand-written signal that is
+high in every cycle in which any of its flops must take a new value, and its
+test enable is ``scan_en``, so every gated flop is clocked in shift. Where a
+gate covers exactly the cycles in which its flops load, the flops load their
+new value unconditionally and the feedback multiplexer is gone. Where a gate
+opens for a wider set of cycles, the flops keep their own load condition.
+
+A gate whose flops have a synchronous reset (the training data, the
+configuration registers and the event counters) is also open in every cycle in
+which its domain is in reset, so that the reset reaches its flops. The bank
+gates open in a core reset too, in which the walker already takes every bank.
+Every other gate stays closed in a reset. Its flops have no reset and load unconditionally
+behind the gate, and the handshake registers among them must keep their value
+through a reset of one domain alone, because the other domain may still be
+reading them.
+
+Gates
+~~~~~
+
+=====================  =====  =====  =============================================  =====
+Gate                   Gates  Flops  Enable                                         Group
+=====================  =====  =====  =============================================  =====
+bank clock             8      0      the bank's chip enable before the shift hold   0
+                                     (walker, waiting training slot, or a wanted
+                                     lookup), or the core reset
+entry, port-tied       40     39     ``write_enable[e]``                            1
+                                     (source and destination tags, destination
+                                     valid, uop id, one-hot port)
+entry, free            40     10     ``write_enable[e]``                            any
+                                     (port, latency, sequence, slot)
+dependence row         40     39     ``write_enable[r]`` or a set bit of the row    any
+                                     whose column fires, ``|(row & fire)``
+training data          8      64     the slot is in DATA, or the core reset         0
+training words         8      48     an update enters any word of the slot          any
+register response      1      33     the core performs a transfer                   3
+configuration          1      14     a write to CTRL or THRESH, or the core reset   3
+event counters 2 to 7  6      32     a write to the counter, a non-zero increment,  3
+                                     or the core reset (the starvation counter
+                                     opens while any entry is starved instead of
+                                     on its increment)
+fabric request         2      16,    a transfer is taken (address, direction,       3
+                              32     size), the request is raised (write data)
+fabric read data       1      32     a response is given, or the data register is   3
+                                     non-zero
+=====================  =====  =====  =============================================  =====
+
+The dependence row enable includes the fire term because a bit clears when its
+producer's column fires, which happens in cycles without a dispatch. The
+training words of a slot share one gate, so each word keeps its own load
+condition. The starvation counter's increment comes from the request vector
+at the end of the wakeup-select loop, so its gate opens on the registered
+starved flags instead, which are high in every cycle in which it can count.
+No load-port signal reaches an enable: the ready bits, which take
+``ld_cancel``, are not gated. The only enable that a port reaches is the
+fabric request gate's, from ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready``.
+
+A gate drives flops of one scan group only. It hangs on the tree of that
+group, or on the ``hclk`` tree for the fabric gates, and is placed near its
+flops. The ``hclk`` tree carries ``scan_clk3`` in shift, so the fabric gates
+and every fabric flop belong to group 3, and the balancing never moves them. When the layout scripts balance the scan groups, a gate moves with all
+its flops or not at all. Entry flops that reach the issue outputs stay in
+group 1, so their gate is kept apart from the free fields of the entry, which
+may move. The expected group sizes are those of release 1.0, 1,761, 1,831,
+1,761 and 1,761 flops, because the moves are made in units of at most 48
+flops.
+
+A bank's gate takes the place of the bank's clock buffer of release 1.0 at the
+same level of the group 0 tree, so the bank clock pin keeps the arrival that
+the flops that drive the bank's inputs are balanced to. The bank's inputs hold
+50 ps after its clock at every corner, and a later bank clock would add hold
+buffers on every input. The gate is an ``ICGx6p67DC``, which drives the 25 fF
+clock pin and its wire in 34.5 ps with a 49 ps slew at SS, against 40.2 ps and
+56 ps for the ``BUFx6f`` that it replaces (19.0 and 22.6 ps at FF). The bank
+clock pin is therefore about 6 ps earlier than in release 1.0, which gives the
+bank inputs that much more hold and costs their setup as much.
+
+Registers not gated
+~~~~~~~~~~~~~~~~~~~
+
+=============================  ======  ===================================================
+Registers                      Flops   Reason
+=============================  ======  ===================================================
+age matrix rows                780     a bit of row *a* is set by a write to any entry above
+                                       *a*, so a row gate opens on writes at or above *a*:
+                                       open in 60% of the flop cycles, about 0.3 mW, and
+                                       its flops launch into select next to the loop
+source ready bits              80      set by load wakeups under ``ld_cancel``
+entry class and pending        120     three flops an entry, about 0.1 mW for 40 gates
+starvation counts              240     the increment comes from the request vector
+valid, issued, fired, held     160     change with grants and fires
+grant and fire registers       160     change in most cycles
+lookup stages L0 to L3         about   load every cycle and change in 99.9% of cycles
+                               400
+training rows                  64      enable is a slot's EMPTY state, open 62% of cycles
+result table classes           64      about 0.05 mW for eight gates
+dispatch and issue counters    64      increment in 89% of cycles
+=============================  ======  ===================================================
+
+Clock trees
+~~~~~~~~~~~
+
+The group trees are built through the gates, and each gated branch is
+balanced against the ungated flops of its group. The wakeup-select loop
+launches from gated entry and dependence flops into the ungated grant
+registers, so equal group means are not enough. The clock spread check
+(``make clock-spread``) takes, in each group, the mean clock arrival at its
+gated flops and at its ungated flops and bank clock pins, and the
+group means must lie within 20 ps of each other at SS and at FF. Within each
+group, the mean of the gated flops, the mean of each gate's own flops and each
+bank clock pin must also lie within 20 ps of the mean of the group's ungated
+flops, so that one late gated branch is seen. Gate clock pins are not counted,
+because no data is launched or captured there. The bar is a check of the tree
+builder, not a timing margin: the sign-off timing judges every path with its
+own extracted clock arrivals.
+
+Power budget
+~~~~~~~~~~~~
+
+The shares below were measured on the release 1.0 RTL in the sustained
+workload run, the run that gives the activity for power, over all its 3,084
+core cycles and 1,370 fabric cycles (``make gate-activity``). The enable duty
+is the share of cycles in which the gate would be open, with its reset term
+where it has one, and the change share that in which any of its flops
+changes. A gated flop is taken to save its clock
+power of 1.1 uW at 900 MHz (0.49 uW at 400 MHz) in each closed cycle, the
+release 1.0 power of flops that never change, and each gate to cost one flop's
+clock power. The clock wiring below the gates and the multiplexers taken out
+are not counted. A bank saves 2 x 1.345 pJ at 900 MHz, 2.42 mW, in each
+closed cycle. That saving rests on the kit's typical-only SRAM view, which
+charges the clock energy whether or not the chip enable is high, so it is an
+estimate.
+
+=====================  ===========  ===========  ==========
+Gate                   Enable duty  Change share Saving, mW
+=====================  ===========  ===========  ==========
+bank clock (mean)      0.656        0.656        6.66
+entry, port-tied       0.088        0.088        1.52
+entry, free            0.088        0.088        0.36
+dependence row         0.105        0.032        1.49
+training data          0.131        0.106        0.48
+training words         0.147        0.056        0.35
+register response      0.003        0.003        0.04
+configuration          0.007        0.000        0.01
+event counters 2 to 7  0.007-0.512  0.000-0.505  0.15
+fabric registers       0.007-0.013  0.007-0.012  0.04
+total                                            11.1
+=====================  ===========  ===========  ==========
+
+Release 1.0 took 43.53 mW on the workload, so the expected power is about
+32.4 mW against the release's target of 38.0 mW. The flops alone give 4.4 mW,
+which would leave 39.1 mW. The banks give 6.7 mW, a saving that exists in the
+bank view's power model and rests on it.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's clock pin sits above the subtree that it drives, so it sees the
+clock earlier than its flops by the gate's delay and that of its subtree,
+about 40 to 80 ps at SS. An enable must be stable at the gate's clock pin
+with the gate's setup (43 to 77 ps at SS for the kit's gates) before that
+earlier edge. Every enable but two comes from registers of the core domain
+through at most the column broadcast and a 40-input OR (the dependence row),
+well inside the cycle. The bank enable is the chip enable of release 1.0, which
+had to meet the bank's 50 ps setup at the bank clock pin. At the gate it must
+arrive the gate's delay and the difference of the setups earlier, about 35 +
+77 - 50 = 62 ps, which comes off the chip enable's slack of release 1.0. The
+fabric request enable comes from ports with 1,250 ps of input delay in the
+2,500 ps ``hclk`` period, which leaves 2,500 - 35 - 1,250 - 80 (clock advance)
+- 77 (gate setup) - 60 (5% derate of the path) = about 1,000 ps for a
+three-input AND. The sign-off timing checks every gate's enable at SS and FF in
+both modes.
+
 Floorplan
 ---------
 
@@ -570,8 +748,9 @@ area. The outline was derived from the synthesis and is frozen with the RTL:
 the die is 217.458 x 144.720 um (31,470 um2) and the core 213.138 x 140.400 um
 inside a 2.16 um margin.
 
-The RTL is frozen. A later change to it needs a reason from a report, a
-review or a failing test, and is made as an ECO on the frozen design.
+The outline is frozen. Release 1.1 changed the RTL for clock gating inside
+the same outline. A later change to a released design needs a reason from a
+report, a review or a failing test.
 
 The eight macros (16.72 x 42 um each, with their 139 signal pins on M4 along
 one 42 um side) stand in a row along the north edge, unrotated, in four
@@ -607,8 +786,11 @@ than 20 um. The block does not choose the array's offset, so both the
 functional and the shift analyses are run at the offsets that give the worst
 drop, and the M9 straps of each rail repeat at most every 16 um, so that a
 pad covers a strap of its rail at any offset. For IR analysis each predictor bank counts 2.5 mW when accessed every
-cycle; its Liberty view gives 2 x 1.345 pJ x 0.9 GHz + 0.13 mW = 2.55 mW with
-its clock ungated, which covers that figure.
+cycle, that is 2.5 mW times its access share. Its Liberty view gives 2.42 mW
+for a clock edge in every cycle (2 x 1.345 pJ x 0.9 GHz) and 0.13 mW of
+leakage, and its clock is gated by the chip enable, so at an access share *a*
+it gives 2.42 *a* + 0.13 mW, which is at least 2.5 *a* for every share up to 1.
+Nothing is added to the view's power.
 
 Budgets
 -------
