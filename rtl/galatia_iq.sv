@@ -270,6 +270,7 @@ module galatia_iq (
   ) u_entries (
     .clk             (clk_group1),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .flush           (flush_q),
     .crit_enable     (crit_enable),
     .starve_enable   (starve_enable),
@@ -319,6 +320,7 @@ module galatia_iq (
     .ENTRIES (ENTRIES)
   ) u_wakeup_matrix (
     .clk             (clk_group2),
+    .scan_en         (scan_en),
     .flush           (flush_q),
     .write_enable    (write_enable),
     .write_slot      (write_slot),
@@ -381,6 +383,7 @@ module galatia_iq (
   iq_registers u_registers (
     .clk             (clk_group3),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .hs_req          (hs_req),
     .hs_addr         (hs_addr),
     .hs_write        (hs_write),
@@ -403,6 +406,7 @@ module galatia_iq (
     .train_drop_inc  (train_drop_inc),
     .train_write_inc (train_write_inc),
     .starve_inc      (starve_inc),
+    .starve_possible (|starved),
     .flush_inc       (flush_q),
     .init_done       (init_done)
   );
@@ -411,6 +415,7 @@ module galatia_iq (
   iq_ahb_slave u_ahb_slave (
     .hclk            (clk_fabric),
     .hresetn         (hresetn),
+    .scan_en         (scan_en),
     .hsel            (ahb_hsel),
     .haddr           (ahb_haddr),
     .htrans          (ahb_htrans),

@@ -3,6 +3,7 @@
 module iq_ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_en,
   input  logic        hsel,
   input  logic [11:0] haddr,
   // Only htrans[1] matters, because SEQ and NONSEQ are taken alike and so
@@ -41,6 +42,10 @@ module iq_ahb_slave (
   logic        take;
   logic        raise;
   logic        respond;
+  logic        rdata_enable;
+  logic        clk_address;
+  logic        clk_wdata;
+  logic        clk_rdata;
 
   // register the fabric reset
   always_ff @(posedge hclk) begin
@@ -60,19 +65,29 @@ module iq_ahb_slave (
   assign respond = busy_q & hs_req_q & ack_sync;
 
   // address phase capture
-  always_ff @(posedge hclk) begin
-    if (take) begin
-      hs_addr_q  <= haddr;
-      hs_write_q <= hwrite;
-      hs_size_q  <= hsize;
-    end
+  iq_clock_gate u_gate_address (
+    .clk         (hclk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .clk_gated   (clk_address)
+  );
+
+  always_ff @(posedge clk_address) begin
+    hs_addr_q  <= haddr;
+    hs_write_q <= hwrite;
+    hs_size_q  <= hsize;
   end
 
   // data phase capture
-  always_ff @(posedge hclk) begin
-    if (raise) begin
-      hs_wdata_q <= hwdata;
-    end
+  iq_clock_gate u_gate_wdata (
+    .clk         (hclk),
+    .enable      (raise),
+    .test_enable (scan_en),
+    .clk_gated   (clk_wdata)
+  );
+
+  always_ff @(posedge clk_wdata) begin
+    hs_wdata_q <= hwdata;
   end
 
   // transfer state
@@ -114,7 +129,16 @@ module iq_ahb_slave (
 
   // Load read data only for the completing cycle of a good read. The
   // register needs no reset, because it loads zero in every other cycle.
-  always_ff @(posedge hclk) begin
+  assign rdata_enable = respond | (|rdata_q);
+
+  iq_clock_gate u_gate_rdata (
+    .clk         (hclk),
+    .enable      (rdata_enable),
+    .test_enable (scan_en),
+    .clk_gated   (clk_rdata)
+  );
+
+  always_ff @(posedge clk_rdata) begin
     if (respond & ~hs_write_q & ~hs_err) begin
       rdata_q <= hs_rdata;
     end else begin

@@ -5,6 +5,7 @@ module iq_entries #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  flush,
   input  logic                  crit_enable,
   input  logic                  starve_enable,
@@ -88,6 +89,8 @@ module iq_entries #(
     logic        src1_woken;
     logic        src2_woken;
     logic        classified;
+    logic        clk_tied;
+    logic        clk_free;
 
     assign slot = write_slot[2*e +: 2];
 
@@ -118,21 +121,39 @@ module iq_entries #(
       end
     end
 
+    // Gate the field clocks on dispatch
+    // The fields that reach the issue outputs keep the entries' scan group, so
+    // they have a gate of their own, apart from the fields that may move.
+    iq_clock_gate u_gate_tied (
+      .clk         (clk),
+      .enable      (write_enable[e]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_tied)
+    );
+
+    iq_clock_gate u_gate_free (
+      .clk         (clk),
+      .enable      (write_enable[e]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_free)
+    );
+
     // Load the fields of the slot. The port is also held one-hot, so that
     // the issue multiplexers route on a flop of low fanout.
-    always_ff @(posedge clk) begin
-      if (write_enable[e]) begin
-        src1_tag_q <= slot_src1_tag[8*slot +: 8];
-        src2_tag_q <= slot_src2_tag[8*slot +: 8];
-        dst_tag_q <= slot_dst_tag[8*slot +: 8];
-        dst_valid_q <= slot_dst_valid[slot];
-        port_q <= slot_port[3*slot +: 3];
-        port_onehot_q <= 6'b000001 << slot_port[3*slot +: 3];
-        latency_q <= slot_latency[2*slot +: 2];
-        uop_id_q <= slot_uop_id[8*slot +: 8];
-        seq_q <= d1_seq;
-        slot_q <= slot;
-      end
+    always_ff @(posedge clk_tied) begin
+      src1_tag_q <= slot_src1_tag[8*slot +: 8];
+      src2_tag_q <= slot_src2_tag[8*slot +: 8];
+      dst_tag_q <= slot_dst_tag[8*slot +: 8];
+      dst_valid_q <= slot_dst_valid[slot];
+      port_onehot_q <= 6'b000001 << slot_port[3*slot +: 3];
+      uop_id_q <= slot_uop_id[8*slot +: 8];
+    end
+
+    always_ff @(posedge clk_free) begin
+      port_q <= slot_port[3*slot +: 3];
+      latency_q <= slot_latency[2*slot +: 2];
+      seq_q <= d1_seq;
+      slot_q <= slot;
     end
 
     // wake sources on a load broadcast unless it is cancelled now

@@ -251,86 +251,99 @@ module iq_predictor #(parameter int ENTRIES = 40) (
     end
   end
 
+  // Open a bank's clock for an access or a reset
+  logic [7:0] bank_clock_enable;
+
+  assign bank_clock_enable = bank_ce | {8{~rst_q}};
+
   // SRAM banks
 
   iq_sram_bank u_bank0 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[0]),
-    .we      (bank_we[0]),
-    .addr    (bank_addr[0]),
-    .wdata   (bank_wdata[0]),
-    .rdata   (bank_rdata[0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock_enable[0]),
+    .ce           (bank_ce[0]),
+    .we           (bank_we[0]),
+    .addr         (bank_addr[0]),
+    .wdata        (bank_wdata[0]),
+    .rdata        (bank_rdata[0])
   );
 
   iq_sram_bank u_bank1 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[1]),
-    .we      (bank_we[1]),
-    .addr    (bank_addr[1]),
-    .wdata   (bank_wdata[1]),
-    .rdata   (bank_rdata[1])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock_enable[1]),
+    .ce           (bank_ce[1]),
+    .we           (bank_we[1]),
+    .addr         (bank_addr[1]),
+    .wdata        (bank_wdata[1]),
+    .rdata        (bank_rdata[1])
   );
 
   iq_sram_bank u_bank2 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[2]),
-    .we      (bank_we[2]),
-    .addr    (bank_addr[2]),
-    .wdata   (bank_wdata[2]),
-    .rdata   (bank_rdata[2])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock_enable[2]),
+    .ce           (bank_ce[2]),
+    .we           (bank_we[2]),
+    .addr         (bank_addr[2]),
+    .wdata        (bank_wdata[2]),
+    .rdata        (bank_rdata[2])
   );
 
   iq_sram_bank u_bank3 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[3]),
-    .we      (bank_we[3]),
-    .addr    (bank_addr[3]),
-    .wdata   (bank_wdata[3]),
-    .rdata   (bank_rdata[3])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock_enable[3]),
+    .ce           (bank_ce[3]),
+    .we           (bank_we[3]),
+    .addr         (bank_addr[3]),
+    .wdata        (bank_wdata[3]),
+    .rdata        (bank_rdata[3])
   );
 
   iq_sram_bank u_bank4 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[4]),
-    .we      (bank_we[4]),
-    .addr    (bank_addr[4]),
-    .wdata   (bank_wdata[4]),
-    .rdata   (bank_rdata[4])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock_enable[4]),
+    .ce           (bank_ce[4]),
+    .we           (bank_we[4]),
+    .addr         (bank_addr[4]),
+    .wdata        (bank_wdata[4]),
+    .rdata        (bank_rdata[4])
   );
 
   iq_sram_bank u_bank5 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[5]),
-    .we      (bank_we[5]),
-    .addr    (bank_addr[5]),
-    .wdata   (bank_wdata[5]),
-    .rdata   (bank_rdata[5])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock_enable[5]),
+    .ce           (bank_ce[5]),
+    .we           (bank_we[5]),
+    .addr         (bank_addr[5]),
+    .wdata        (bank_wdata[5]),
+    .rdata        (bank_rdata[5])
   );
 
   iq_sram_bank u_bank6 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[6]),
-    .we      (bank_we[6]),
-    .addr    (bank_addr[6]),
-    .wdata   (bank_wdata[6]),
-    .rdata   (bank_rdata[6])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock_enable[6]),
+    .ce           (bank_ce[6]),
+    .we           (bank_we[6]),
+    .addr         (bank_addr[6]),
+    .wdata        (bank_wdata[6]),
+    .rdata        (bank_rdata[6])
   );
 
   iq_sram_bank u_bank7 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[7]),
-    .we      (bank_we[7]),
-    .addr    (bank_addr[7]),
-    .wdata   (bank_wdata[7]),
-    .rdata   (bank_rdata[7])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock_enable[7]),
+    .ce           (bank_ce[7]),
+    .we           (bank_we[7]),
+    .addr         (bank_addr[7]),
+    .wdata        (bank_wdata[7]),
+    .rdata        (bank_rdata[7])
   );
 
   // Register the arbitration result (L1)
@@ -578,31 +591,71 @@ module iq_predictor #(parameter int ENTRIES = 40) (
       if (train_state[b] == EMPTY)
         train_row[b] <= slot_take[b][0] ? update_row[0] : update_row[1];
 
-      // Field writes skip the enable term, because they only land in an
-      // EMPTY slot or in a word that holds no pending update.
       for (int w = 0; w < 4; w++) begin
         if (entry_open && (word_from0[b][w] || word_from1[b][w]))
           train_pending[b][w] <= 1'b1;
         else if (train_taken[b])
           train_pending[b][w] <= 1'b0;
+      end
+    end
+  end
 
+  // Gate the slot words and row data
+  for (genvar b = 0; b < 8; b++) begin : g_slot
+    logic            word_enable;
+    logic            data_enable;
+    logic            clk_word;
+    logic            clk_data;
+    logic [3:0][9:0] tag_q;
+    logic [3:0]      miss_q;
+    logic [3:0]      feed_q;
+    logic [63:0]     data_q;
+
+    assign word_enable = |word_from0[b] | |word_from1[b];
+    assign data_enable = ~rst_q | (train_state[b] == DATA);
+
+    iq_clock_gate u_gate_word (
+      .clk         (clk),
+      .enable      (word_enable),
+      .test_enable (scan_en),
+      .clk_gated   (clk_word)
+    );
+
+    iq_clock_gate u_gate_data (
+      .clk         (clk),
+      .enable      (data_enable),
+      .test_enable (scan_en),
+      .clk_gated   (clk_data)
+    );
+
+    // Field writes skip the enable term, because they only land in an
+    // EMPTY slot or in a word that holds no pending update.
+    always_ff @(posedge clk_word) begin
+      for (int w = 0; w < 4; w++) begin
         if (word_from0[b][w]) begin
-          train_tag[b][w] <= update_tag[0];
-          train_miss[b][w] <= update_miss[0];
-          train_feed[b][w] <= update_feed[0];
+          tag_q[w] <= update_tag[0];
+          miss_q[w] <= update_miss[0];
+          feed_q[w] <= update_feed[0];
         end
         else if (word_from1[b][w]) begin
-          train_tag[b][w] <= update_tag[1];
-          train_miss[b][w] <= update_miss[1];
-          train_feed[b][w] <= update_feed[1];
+          tag_q[w] <= update_tag[1];
+          miss_q[w] <= update_miss[1];
+          feed_q[w] <= update_feed[1];
         end
       end
-
-      if (!rst_q)
-        train_data[b] <= '0;
-      else if (train_state[b] == DATA)
-        train_data[b] <= trained_row[b];
     end
+
+    always_ff @(posedge clk_data) begin
+      if (!rst_q)
+        data_q <= '0;
+      else
+        data_q <= trained_row[b];
+    end
+
+    assign train_tag[b] = tag_q;
+    assign train_miss[b] = miss_q;
+    assign train_feed[b] = feed_q;
+    assign train_data[b] = data_q;
   end
 
   // Event counts

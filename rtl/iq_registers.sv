@@ -3,6 +3,7 @@
 module iq_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hs_req,
   input  logic [11:0] hs_addr,
   input  logic        hs_write,
@@ -25,6 +26,7 @@ module iq_registers (
   input  logic [1:0]  train_drop_inc,
   input  logic [3:0]  train_write_inc,
   input  logic [2:0]  starve_inc,
+  input  logic        starve_possible,
   input  logic        flush_inc,
   input  logic        init_done
 );
@@ -54,6 +56,10 @@ module iq_registers (
   logic [COUNTERS-1:0]     counter_write;
   logic [COUNTERS-1:0][3:0]  increment;
   logic [COUNTERS-1:0][31:0] counter_q;
+  logic                    config_enable;
+  logic                    clk_response;
+  logic                    clk_config;
+  logic [COUNTERS-1:0]     clk_counter;
 
   // register the core reset
   always_ff @(posedge clk) begin
@@ -81,12 +87,19 @@ module iq_registers (
     hs_ack_q <= req_sync;
   end
 
-  // load the response
-  always_ff @(posedge clk) begin
-    if (perform) begin
-      hs_err_q   <= error;
-      hs_rdata_q <= read_value;
-    end
+  // Load the response
+  // The response has no reset, so its gate stays closed in a core reset and a
+  // transfer performed before the reset still returns its data.
+  iq_clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (perform),
+    .test_enable (scan_en),
+    .clk_gated   (clk_response)
+  );
+
+  always_ff @(posedge clk_response) begin
+    hs_err_q   <= error;
+    hs_rdata_q <= read_value;
   end
 
   // response outputs
@@ -114,7 +127,16 @@ module iq_registers (
   end
 
   // configuration registers
-  always_ff @(posedge clk) begin
+  assign config_enable = ~rst_q | (write & ((index == INDEX_CTRL) | (index == INDEX_THRESH)));
+
+  iq_clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .clk_gated   (clk_config)
+  );
+
+  always_ff @(posedge clk_config) begin
     if (!rst_q) begin
       crit_enable    <= 1'b1;
       starve_enable  <= 1'b1;
@@ -153,14 +175,49 @@ module iq_registers (
     assign counter_write[i] = write & (index == 4'(i + 4));
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
+  // Gate the rarer counters
+  // Dispatch and issue count in most cycles and keep the core clock. The
+  // starvation increment comes from the request vector late in the cycle, so
+  // its counter opens whenever an entry is starved, which any increment needs.
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    if (i < 2) begin : g_free
+      assign clk_counter[i] = clk;
+    end else begin : g_gated
+      logic enable;
+
+      if (i == 6) begin : g_starve
+        assign enable = ~rst_q | counter_write[i] | starve_possible;
+      end else begin : g_count
+        assign enable = ~rst_q | counter_write[i] | (increment[i] != 4'd0);
+      end
+
+      iq_clock_gate u_gate_counter (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .clk_gated   (clk_counter[i])
+      );
+    end
+
+    // Add the increment to the low bits and select the upper count
+    // The increment arrives late from the predictor and select, so it only
+    // meets a four-bit adder, and the upper bits are incremented from the
+    // register alone.
+    logic [4:0]  low_sum;
+    logic [27:0] upper_next;
+    logic [31:0] counted;
+
+    assign low_sum = {1'b0, counter_q[i][3:0]} + {1'b0, increment[i]};
+    assign upper_next = counter_q[i][31:4] + 28'd1;
+    assign counted = {low_sum[4] ? upper_next : counter_q[i][31:4], low_sum[3:0]};
+
+    always_ff @(posedge clk_counter[i]) begin
       if (!rst_q) begin
         counter_q[i] <= '0;
       end else if (counter_write[i]) begin
         counter_q[i] <= hs_wdata;
       end else begin
-        counter_q[i] <= counter_q[i] + 32'(increment[i]);
+        counter_q[i] <= counted;
       end
     end
   end

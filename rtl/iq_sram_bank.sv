@@ -3,6 +3,7 @@
 module iq_sram_bank (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        clock_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -11,6 +12,17 @@ module iq_sram_bank (
 );
 
   logic chip_enable;
+  logic clk_bank;
+
+  // Gate the bank clock
+  // The bank view charges its clock energy whether or not the chip enable is
+  // high, so the clock stops in the cycles without an access.
+  iq_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .clk_gated   (clk_bank)
+  );
 
   // Keep the macro idle during shift
   assign chip_enable = ce & ~scan_en;
@@ -20,7 +32,7 @@ module iq_sram_bank (
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (clk_bank),
     .ce_in   (chip_enable)
   );
 

@@ -4,6 +4,7 @@ module iq_wakeup_matrix #(
   parameter int ENTRIES = 40
 ) (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   flush,
   input  logic [ENTRIES-1:0]     write_enable,
   input  logic [2*ENTRIES-1:0]   write_slot,
@@ -49,15 +50,29 @@ module iq_wakeup_matrix #(
   // dependence rows
   for (genvar row = 0; row < ENTRIES; row++) begin : g_row
     logic [ENTRIES-1:0] waiting;
+    logic [ENTRIES-1:0] pending;
+    logic               row_enable;
+    logic               clk_row;
+
+    // Open the row on dispatch or on a firing producer
+    assign row_enable = write_enable[row] | |(pending & fire);
+
+    iq_clock_gate u_gate_row (
+      .clk         (clk),
+      .enable      (row_enable),
+      .test_enable (scan_en),
+      .clk_gated   (clk_row)
+    );
 
     for (genvar column = 0; column < ENTRIES; column++) begin : g_column
       if (column == row) begin : g_diagonal
         assign waiting[column] = 1'b0;
+        assign pending[column] = 1'b0;
       end else begin : g_cell
         logic dependence_q;
 
         // clear on a firing column, load on dispatch
-        always_ff @(posedge clk) begin
+        always_ff @(posedge clk_row) begin
           if (write_enable[row]) begin
             dependence_q <= slot_row[ENTRIES*write_slot[2*row +: 2] + column];
           end else begin
@@ -65,6 +80,7 @@ module iq_wakeup_matrix #(
           end
         end
 
+        assign pending[column] = dependence_q;
         assign waiting[column] = dependence_q & ~fire[column];
       end
     end
