@@ -53,7 +53,7 @@ set flow(dont_use) {
   DFFLQx4*      {Q output and no scan twin}
   DFFASRHQN*    {asynchronous set and reset, which no scan flop has}
   SDF*          {scan flops are swapped in by the layout scripts}
-  ICG*          {the design gates no clock}
+  ICG*          {clock gates come only from the RTL's own wrapper}
   {DHL* DLL*}   {no latch in the design, lockups are placed by the layout scripts}
 }
 
@@ -125,7 +125,8 @@ set flow(clock_skew)        15
 set flow(clock_wire_layer)  M5
 set flow(clock_buffers)     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set flow(group_spread)      20
-set flow(bank_clock_buffer) BUFx6f_ASAP7_75t_SL
+set flow(clock_gate_cells)  ICG*
+set flow(bank_clock_gate)   ICGx6p67DC_ASAP7_75t_SL
 
 # Timing repair
 set flow(setup_margin)      5

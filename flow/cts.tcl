@@ -9,26 +9,38 @@ set_wire_rc -clock -layer $flow(clock_wire_layer)
 run_hook session
 set block [ord::get_db_block]
 
-# Detach bank clocks
+# Detach bank clock gates
 # The tree builder puts the banks on a macro tree of their own, far ahead of the flops, so
-# their clock pins are taken off and later joined to the group 0 tree next to them.
-set banks {}
+# the clock gate in front of each bank is taken off the tree and later joined to the group 0
+# tree next to it.
+set bank_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $flow(macro)} {
-    [$inst findITerm clk] disconnect
-    lappend banks $inst
+  if {[[$inst getMaster] getName] ne $flow(macro)} {
+    continue
   }
+  set gate {}
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [clock_gate [$iterm getInst]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq {}} {
+    error "flow: no clock gate drives the clock pin of bank [$inst getName]"
+  }
+  [$gate findITerm CLK] disconnect
+  lappend bank_gates [list $inst $gate]
 }
-puts "flow: [llength $banks] bank clock pins taken off the tree"
+puts "flow: [llength $bank_gates] bank clock gates taken off the tree"
 
 # Build group trees
 if {![run_hook clock_tree]} {
   clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] -apply_ndr none
 }
 
-# Hang banks on register leaves
-# Each bank clock pin is 25 fF, too much for a leaf, so each bank gets a buffer of its own on
-# the net above the nearest group 0 leaf, which puts it level with that leaf's flops.
+# Hang bank gates on register leaves
+# Each bank clock pin is 25 fF, too much for a leaf, so each bank's gate, sized up, takes
+# the place of a buffer on the net above the nearest ungated group 0 leaf, which puts the
+# bank clock pin level with that leaf's flops.
 proc leaf_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -38,18 +50,41 @@ proc leaf_driver {net} {
   return {}
 }
 
+# Test whether a clock gate lies above a net
+proc behind_gate {net} {
+  set driver [leaf_driver $net]
+  if {$driver eq {}} {
+    return 0
+  }
+  if {[clock_gate $driver]} {
+    return 1
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  if {[llength $inputs] != 1} {
+    return 0
+  }
+  return [behind_gate [lindex $inputs 0]]
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {[scan_group $net] eq 0 && [leaf_driver $net] ne {}} {
-    dict set leaves [$net getName] [leaf_driver $net]
+  set driver [leaf_driver $net]
+  if {[scan_group $net] eq 0 && $driver ne {} && ![behind_gate $net]} {
+    dict set leaves [$net getName] $driver
   }
 }
-set bank_buffer [[ord::get_db] findMaster $flow(bank_clock_buffer)]
-foreach inst $banks {
+set gate_master [[ord::get_db] findMaster $flow(bank_clock_gate)]
+foreach pair $bank_gates {
+  lassign $pair inst gate
   set box [[$inst findITerm clk] getBBox]
   set best {}
   dict for {name driver} $leaves {
@@ -66,16 +101,11 @@ foreach inst $banks {
       set parent [$iterm getNet]
     }
   }
-  set name "clkbuf_bank_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"
-  set buffer [odb::dbInst_create $block $bank_buffer $name]
-  set bank_net [odb::dbNet_create $block ${name}_net]
-  $bank_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $bank_net
-  [$inst findITerm clk] connect $bank_net
-  $buffer setLocation [$box xMin] [expr {[$box yMin] - [dbu 2.0]}]
-  $buffer setPlacementStatus PLACED
-  puts [format "flow: bank %s buffered from %s, beside leaf %s" [$inst getName] [$parent getName] [$leaf getName]]
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation [$box xMin] [expr {[$box yMin] - [dbu 2.0]}]
+  $gate setPlacementStatus PLACED
+  puts [format "flow: bank %s gated from %s, beside leaf %s" [$inst getName] [$parent getName] [$leaf getName]]
 }
 detailed_placement
 

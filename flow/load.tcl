@@ -120,7 +120,8 @@ proc scan_twin {master_name} {
 }
 
 # Find scan group
-# The group of a clock net is the scan clock port in its fan-in, traced through gates.
+# The group of a clock net is the scan clock port in its fan-in, traced through gates,
+# and through a clock gate's clock input alone.
 proc scan_group {net} {
   global group_of_net
   if {![info exists group_of_net]} {
@@ -142,10 +143,14 @@ proc scan_group {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential]} {
+      set gate [clock_gate $inst]
+      if {[[$inst getMaster] isSequential] && !$gate} {
         continue
       }
       foreach input [$inst getITerms] {
+        if {$gate && [[$input getMTerm] getName] ne "CLK"} {
+          continue
+        }
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
           set found [scan_group [$input getNet]]
           if {$found ne {}} {
@@ -157,6 +162,12 @@ proc scan_group {net} {
   }
   dict set group_of_net $name $group
   return $group
+}
+
+# Test for a clock gate
+proc clock_gate {inst} {
+  global flow
+  return [string match $flow(clock_gate_cells) [[$inst getMaster] getName]]
 }
 
 # Run tool hook

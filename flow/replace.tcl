@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set twin_name [scan_twin [$master getName]]
   if {$twin_name eq {}} {
-    if {[$master isSequential] && ![$master isBlock]} {
+    if {[$master isSequential] && ![$master isBlock] && ![clock_gate $inst]} {
       lappend kept [$inst getName]
     }
     continue

@@ -260,6 +260,44 @@ proc movable {inst group} {
     [[$inst findITerm CLK] getNet] eq [dict get $core_net $group]}]
 }
 
+# Collect clock gate units
+# A clock gate moves with all its flops or not at all, so a gate on a group's clk net
+# whose flops are all free to move is one unit of the balancing.
+set units {}
+set unit_of {}
+foreach inst [$block getInsts] {
+  if {![clock_gate $inst]} {
+    continue
+  }
+  set members {}
+  set free 1
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match SDF* [[$load getMaster] getName]]} {
+      continue
+    }
+    lappend members [$load getName]
+    if {[dict exists $frozen [$load getName]] || [string match *stage?_q* [$load getName]]} {
+      set free 0
+    }
+  }
+  set group [scan_group [[$inst findITerm CLK] getNet]]
+  if {![llength $members] || !$free || [[$inst findITerm CLK] getNet] ne [dict get $core_net $group]} {
+    continue
+  }
+  dict set units [$inst getName] $members
+  foreach name $members {
+    dict set unit_of $name [$inst getName]
+  }
+}
+puts "flow: [dict size $units] clock gates free to move, with [dict size $unit_of] flops"
+
+# Test whether a flop may move alone or with its gate
+proc shareable {inst group} {
+  global unit_of
+  return [expr {[movable $inst $group] || [dict exists $unit_of [$inst getName]]}]
+}
+
 # Share flops among groups
 # A group that keeps more flops than an equal share stays at that count, and the other
 # groups share the rest equally.
@@ -269,7 +307,7 @@ set kept {}
 for {set group 0} {$group < $flow(scan_groups)} {incr group} {
   set count 0
   foreach name [dict get $groups $group] {
-    if {![movable [dict get $flops $name] $group]} {
+    if {![shareable [dict get $flops $name] $group]} {
       incr count
     }
   }
@@ -299,8 +337,9 @@ foreach group $sharing {
 
 # Balance the groups
 # The flow across each boundary in edge order is what the groups on its left hold over
-# their share. Flops for it are taken from the giving group's own flops on clk, those
-# nearest the receiving group's flops first, and moved onto the receiving group's clock.
+# their share. Flops for it are taken from the giving group's own flops on clk and its free
+# clock gates, those nearest the receiving group's flops first, and moved onto the receiving
+# group's clock. Gates go first, each nearest first, and single flops make up the rest.
 set surplus 0
 set moves {}
 for {set group 0} {$group < $flow(scan_groups) - 1} {incr group} {
@@ -327,19 +366,39 @@ foreach move $moves {
     if {[dict exists $chosen $name] || ![movable $inst $from]} {
       continue
     }
-    lappend candidates [list [nearest $inst $bins] $name]
+    lappend candidates [list [nearest $inst $bins] $name 1]
   }
-  if {[llength $candidates] < $count} {
-    error "flow: group $from has [llength $candidates] flops free to move, not $count"
+  dict for {gate members} $units {
+    set inst [$block findInst $gate]
+    if {[dict exists $chosen $gate] || [scan_group [[$inst findITerm CLK] getNet]] ne $from} {
+      continue
+    }
+    lappend candidates [list [nearest $inst $bins] $gate [llength $members]]
   }
   set target [dict get $core_net $to]
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$count - 1}]] {
-    set name [lindex $candidate 1]
-    set clock_pin [[dict get $flops $name] findITerm CLK]
+  set left $count
+  foreach candidate [lsort -integer -decreasing -index 2 [lsort -real -index 0 $candidates]] {
+    lassign $candidate distance name size
+    if {$size > $left} {
+      continue
+    }
+    if {[dict exists $units $name]} {
+      set clock_pin [[$block findInst $name] findITerm CLK]
+    } else {
+      set clock_pin [[dict get $flops $name] findITerm CLK]
+    }
     $clock_pin disconnect
     $clock_pin connect $target
     dict set chosen $name 1
+    incr left -$size
+    if {$left == 0} {
+      break
+    }
   }
+  if {$left > 0} {
+    error "flow: group $from has too few flops free to move, $left of $count left"
+  }
+  unset -nocomplain ::group_of_net
   puts "flow: $count flops moved from group $from to group $to"
 }
 set groups [sort_groups]

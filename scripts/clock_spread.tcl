@@ -22,24 +22,65 @@ if {$routed} {
 }
 puts "clock: $::env(IN_DB) at the $corner corner, functional mode, [expr {$routed ? "extracted" : "estimated"}] wires"
 
-# Collect register clock pins
+# Find the gate above a clock net
+# A register behind a clock gate is counted with its gate, through the buffers of the
+# gate's own subtree.
+proc gate_above {net} {
+  global gate_of_net
+  set name [$net getName]
+  if {[info exists gate_of_net($name)]} {
+    return $gate_of_net($name)
+  }
+  set gate {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[clock_gate $driver]} {
+      set gate [$driver getName]
+    } elseif {![[$driver getMaster] isSequential]} {
+      set inputs {}
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend inputs [$input getNet]
+        }
+      }
+      if {[llength $inputs] == 1} {
+        set gate [gate_above [lindex $inputs 0]]
+      }
+    }
+  }
+  set gate_of_net($name) $gate
+  return $gate
+}
+
+# Collect register and bank clock pins
+# Clock gate pins are left out, since no data is launched or captured there.
 set arrivals {}
 set slews {}
-foreach pin [get_pins -hierarchical */CLK] {
+set pins [get_pins -hierarchical */CLK]
+foreach pin [get_pins -hierarchical */clk] {
+  lappend pins $pin
+}
+foreach pin $pins {
   set name [get_full_name [get_cells -of_objects $pin]]
   set inst [$block findInst $name]
-  if {![[$inst getMaster] isSequential]} {
+  set master [$inst getMaster]
+  if {[clock_gate $inst] || !([$master isSequential] || [$master getName] eq $flow(macro))} {
     continue
   }
-  set group [scan_group [[$inst findITerm CLK] getNet]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set group [scan_group [$iterm getNet]]
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {$group eq {} || [llength $clocks] != 1} {
     error "clock: $name has group '$group' and clocks '$clocks'"
   }
-  dict set arrivals $name [list $group $clocks [get_property $pin arrival_max_rise]]
+  set kind [expr {[$master getName] eq $flow(macro) ? "bank" : "register"}]
+  dict set arrivals $name [list $group $clocks [get_property $pin arrival_max_rise] $kind [gate_above [$iterm getNet]]]
   lappend slews [get_property $pin slew_max]
 }
-puts [format "clock: %d register clock pins, largest slew %.1f ps" [dict size $arrivals] [tcl::mathfunc::max {*}$slews]]
+puts [format "clock: %d register and bank clock pins, largest slew %.1f ps" [dict size $arrivals] [tcl::mathfunc::max {*}$slews]]
 
 # Average each group tree
 proc mean {values} {
@@ -47,25 +88,61 @@ proc mean {values} {
 }
 
 set group_means {}
+set worst {0.0 none}
+proc worse {offset what} {
+  global worst
+  if {abs($offset) > abs([lindex $worst 0])} {
+    set worst [list $offset $what]
+  }
+}
+
 foreach key {0 1 2 3 fabric} {
-  set values {}
+  set ungated {}
+  set gated {}
+  set banks {}
+  set branches {}
   dict for {name item} $arrivals {
-    lassign $item group clock arrival
-    if {($key eq "fabric" && $clock eq "hclk") || ($key eq $group && $clock eq "clk")} {
-      lappend values $arrival
+    lassign $item group clock arrival kind gate
+    if {!(($key eq "fabric" && $clock eq "hclk") || ($key eq $group && $clock eq "clk"))} {
+      continue
+    }
+    if {$kind eq "bank"} {
+      lappend banks $name $arrival
+    } elseif {$gate eq {}} {
+      lappend ungated $arrival
+    } else {
+      lappend gated $arrival
+      dict lappend branches $gate $arrival
     }
   }
-  if {![llength $values]} {
-    error "clock: no register on the tree of group $key"
+  if {![llength $ungated]} {
+    error "clock: no ungated register on the tree of group $key"
   }
-  set average [mean $values]
+  set all [concat $ungated $gated]
+  set average [mean $all]
+  set reference [mean $ungated]
   if {$key ne "fabric"} {
     lappend group_means $average
   }
   puts [format "clock: group %-6s %5d registers, mean insertion %6.1f ps, from %6.1f to %6.1f ps" $key \
-    [llength $values] $average [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    [llength $all] $average [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+  puts [format "clock: group %-6s %5d ungated, mean %6.1f ps; %5d behind %d gates, mean %s" $key \
+    [llength $ungated] $reference [llength $gated] [dict size $branches] \
+    [expr {[llength $gated] ? [format "%6.1f ps" [mean $gated]] : "none"}]]
+  if {[llength $gated]} {
+    worse [expr {[mean $gated] - $reference}] "gated mean of group $key"
+  }
+  dict for {gate values} $branches {
+    worse [expr {[mean $values] - $reference}] "branch of $gate"
+  }
+  foreach {name arrival} $banks {
+    puts [format "clock: bank %s at %6.1f ps, %+5.1f ps from the ungated mean of group %s" $name $arrival \
+      [expr {$arrival - $reference}] $key]
+    worse [expr {$arrival - $reference}] "bank $name"
+  }
 }
 set spread [expr {[tcl::mathfunc::max {*}$group_means] - [tcl::mathfunc::min {*}$group_means]}]
+puts [format "clock: farthest from its group's ungated mean: %s, %+.1f ps" [lindex $worst 1] [lindex $worst 0]]
 
 # Measure skew at port registers
 set port_registers {}
@@ -104,8 +181,12 @@ foreach clock {clk hclk} {
 }
 
 # Report the verdict
-if {$spread > $flow(group_spread)} {
-  puts [format "clock FAIL: group means %.1f ps apart at the %s corner, more than %d ps" $spread $corner $flow(group_spread)]
+# The group means, every gated branch and every bank clock pin must lie within the bar.
+set over [expr {$spread > $flow(group_spread) || abs([lindex $worst 0]) > $flow(group_spread)}]
+if {$over} {
+  puts [format "clock FAIL: group means %.1f ps apart, %s %+.1f ps from its group, at the %s corner, more than %d ps" \
+    $spread [lindex $worst 1] [lindex $worst 0] $corner $flow(group_spread)]
   error "clock: group spread over the limit"
 }
-puts [format "clock PASS: group means %.1f ps apart at the %s corner, within %d ps" $spread $corner $flow(group_spread)]
+puts [format "clock PASS: group means %.1f ps apart, %s %+.1f ps from its group, at the %s corner, within %d ps" \
+  $spread [lindex $worst 1] [lindex $worst 0] $corner $flow(group_spread)]
