@@ -7,10 +7,10 @@ GROWTH_STAGES  := replace global scan place cts route final
 GROWTH_MACRO    = $(shell echo 'source $(FLOW_CONFIG); puts $$flow(macro)' | tclsh)
 GROWTH_DIR      = $(REPORTS_DIR)/growth
 
-.PHONY: cell-growth shift-hold cell-growth-negative
+.PHONY: cell-growth shift-hold hold-causes cell-growth-negative
 
 # Pin thread count
-cell-growth shift-hold: THREADS = 4
+cell-growth shift-hold hold-causes: THREADS = 4
 
 # Count cells by stage and kind
 # Every stage keeps a database, and the replacement and stitching stages keep nothing
@@ -51,6 +51,26 @@ cell-growth:
 
 shift-hold:
 	$(time_shift_hold)
+
+# Break functional hold buffers down by cause
+# The sign-off's fast parasitics serve the final layout, the final timing's fast SPEF file
+# serves any other, and HOLD_SPEF= estimates wires from placement. The counts are checked
+# against those of make cell-growth, which must have run on the same layout.
+HOLD_DB   ?= $(FINAL)/$(TOP).odb
+HOLD_SPEF ?= $(firstword $(wildcard $(if $(filter $(FINAL)/$(TOP).odb,$(HOLD_DB)),$(dir $(SPEF))FF.spef) \
+  $(dir $(HOLD_DB))timing_fast/$(TOP).spef))
+HOLD_DIR   = $(REPORTS_DIR)/hold_causes
+
+hold-causes:
+	@mkdir -p $(HOLD_DIR)
+	@echo "hold_causes: $(HOLD_DB) at the fast corner, wires from $(or $(HOLD_SPEF),placement)"
+	@IN_DB=$(HOLD_DB) SPEF=$(HOLD_SPEF) SDC=$(FUNC_SDC) CELL_LIST=$(GROWTH_DIR)/final/cells.txt \
+	  GROWTH_REPORT=$(REPORTS_DIR)/cell_growth.rpt SHIFT_HOLD_REPORT=$(REPORTS_DIR)/shift_hold.rpt \
+	  REPORT=$(HOLD_DIR)/hold_causes.rpt LIST=$(HOLD_DIR)/hold_causes.txt \
+	  $(call layout,scripts/hold_causes.tcl,$(HOLD_DIR)) || \
+	  { grep -v 'STA-1122' $(HOLD_DIR)/hold_causes.out | tail -20; echo "hold_causes: FAIL"; exit 1; }
+	@grep -h '^hold_causes:' $(HOLD_DIR)/hold_causes.log
+	@cat $(HOLD_DIR)/hold_causes.rpt
 
 # Reject a cell of no class
 cell-growth-negative:
