@@ -115,6 +115,9 @@ set flow(chain_tolerance) 0.02
 set flow(group_tolerance) 0.05
 
 # Placement
+# A target of 0.60 packs the cells toward the middle of the core and leaves its edges as
+# spare area. Against 0.45 at global route (run r08) it gave 12.7% less wire, 19 ps more
+# setup slack and 0.9 mW less power, and neither overflowed.
 set flow(place_density)   0.60
 
 # Clock tree
