@@ -8,7 +8,7 @@ from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^SDF")
 LOCKUP = re.compile(r"^DLL")
-PASS_CELL = re.compile(r"^(BUF|HB|INV)")
+PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*$", re.S)
 

@@ -12,6 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 KIT_SUFFIX = "_ASAP7_75t_"
 SEQUENTIAL_PRIMITIVES = ("altos_dff", "altos_latch")
+CLOCK_GATES = ("ICG",)
 EMPTY_CELLS = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -141,7 +142,8 @@ def kit_name(master):
 # The kit ships RVT models only, so every flavour of a cell is a wrapper around the RVT model,
 # renamed in a run-time copy. Sequential outputs get a small delay, because the clock trees
 # are zero-delay buffers here and a flop deeper in a tree would otherwise take its
-# neighbour's new value on the same edge.
+# neighbour's new value on the same edge. A clock gate's output is part of the tree, so it
+# gets no delay, or its flops would take their neighbours' new values instead.
 def write_cell_library(masters, out_dir, output_delay_ns):
     models = read_kit_models()
     out_dir = Path(out_dir)
@@ -171,15 +173,16 @@ def write_cell_library(masters, out_dir, output_delay_ns):
             for port in ports:
                 handle.write(f"  {model['directions'][port]} {port};\n")
             outputs = [port for port in ports if model["directions"][port] == "output"]
+            delayed = model["sequential"] and not master.startswith(CLOCK_GATES)
             connections = []
             for port in ports:
-                if model["sequential"] and port in outputs:
+                if delayed and port in outputs:
                     handle.write(f"  wire {port}_cell;\n")
                     connections.append(f".{port}({port}_cell)")
                 else:
                     connections.append(f".{port}({port})")
             handle.write(f"  {kit_name(master)}_kit kit ({', '.join(connections)});\n")
-            if model["sequential"]:
+            if delayed:
                 sequential += 1
                 for port in outputs:
                     handle.write(f"  assign #{output_delay_ns} {port} = {port}_cell;\n")

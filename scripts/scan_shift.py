@@ -71,8 +71,8 @@ def classify(masters, models):
             kinds[master] = ("flop", "SI", output, output == "QN")
         elif model["sequential"] and "D" in inputs and master.startswith(("DLL", "DHL")):
             kinds[master] = ("latch", "D", output, output == "QN")
-        elif len(inputs) == 1 and master.startswith(("BUF", "HB", "INV")):
-            kinds[master] = ("buffer", inputs[0], output, master.startswith("INV"))
+        elif len(inputs) == 1 and master.startswith(("BUF", "HB", "INV", "CKINV")):
+            kinds[master] = ("buffer", inputs[0], output, master.startswith(("INV", "CKINV")))
     return kinds
 
 
