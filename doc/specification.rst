@@ -576,7 +576,10 @@ opens for a wider set of cycles, the flops keep their own load condition.
 A gate whose flops have a synchronous reset (the training data, the
 configuration registers and the event counters) is also open in every cycle in
 which its domain is in reset, so that the reset reaches its flops. The bank
-gates open in a core reset too, in which the walker already takes every bank.
+gates open in a core reset too, in which the walker already takes every bank,
+and so does the fabric read data gate in a fabric reset, because that register
+loads zero in every cycle without a response and must clear from an unknown
+start.
 Every other gate stays closed in a reset. Its flops have no reset and load unconditionally
 behind the gate, and the handshake registers among them must keep their value
 through a reset of one domain alone, because the other domain may still be
@@ -608,8 +611,8 @@ event counters 2 to 7  6      32     a write to the counter, a non-zero incremen
                                      on its increment)
 fabric request         2      16,    a transfer is taken (address, direction,       3
                               32     size), the request is raised (write data)
-fabric read data       1      32     a response is given, or the data register is   3
-                                     non-zero
+fabric read data       1      32     a response is given, the data register is      3
+                                     non-zero, or the fabric reset
 =====================  =====  =====  =============================================  =====
 
 The dependence row enable includes the fire term because a bit clears when its

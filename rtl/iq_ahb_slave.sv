@@ -128,8 +128,10 @@ module iq_ahb_slave (
   end
 
   // Load read data only for the completing cycle of a good read. The
-  // register needs no reset, because it loads zero in every other cycle.
-  assign rdata_enable = respond | (|rdata_q);
+  // register needs no reset, because it loads zero in every other cycle, so
+  // its gate opens while it holds data and in the fabric reset, which clears
+  // it from an unknown start.
+  assign rdata_enable = respond | (|rdata_q) | ~rst_q;
 
   iq_clock_gate u_gate_rdata (
     .clk         (hclk),
