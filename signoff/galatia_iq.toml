@@ -43,6 +43,12 @@ reason = "held by the side that owns them for the whole handshake and sampled on
 [power]
 workload = "test=workload"
 
+# Power target of release 1.1, 12.7% below release 1.0's 43.53 mW on the same
+# workload. The bank share of the saving rests on the bank view's clock energy.
+[[goal]]
+figure = "power_mw"
+max = 38.0
+
 # Inputs that the function does not use
 [[allow]]
 what = "unread_input"
