@@ -176,7 +176,7 @@ clock-spread: $(SPREAD_DB)
 	@mkdir -p $(BUILD)/clock
 	@for corner in slow fast; do \
 	  IN_DB=$< CORNER=$$corner $(call layout,scripts/clock_spread.tcl,$(BUILD)/clock); status=$$?; \
-	  grep -h '^clock' $(BUILD)/clock/clock_spread.log; [ $$status -eq 0 ] || exit $$status; \
+	  grep -h '^clock\|^PASS\|^FAIL' $(BUILD)/clock/clock_spread.log; [ $$status -eq 0 ] || exit $$status; \
 	done
 
 include scripts/checks.mk

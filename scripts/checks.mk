@@ -15,7 +15,7 @@ LIMITS        ?= signoff/$(TOP).limits.toml
 NEGATIVE_DIR   = $(CHECKS_DIR)/negative
 
 CHECKS := check-scan-shift check-reset-x check-slvt check-ir-shift
-.PHONY: checks check-negative $(CHECKS)
+.PHONY: checks check-negative late-branch $(CHECKS)
 
 checks: $(CHECKS)
 
@@ -71,3 +71,13 @@ check-negative:
 	$(call expect_failure,check-slvt,SLVT_DESIGN=tests/cases/slvt_heavy.v)
 	cat $(SHIFT_SDC) tests/cases/shift_overclock.sdc > $(NEGATIVE_DIR)/shift_overclock.sdc
 	$(call expect_failure,check-ir-shift,SHIFT_SDC=$(NEGATIVE_DIR)/shift_overclock.sdc)
+	$(MAKE) --no-print-directory late-branch LATE_IN=$(SPREAD_DB) LATE_OUT=$(NEGATIVE_DIR)/late_branch.odb
+	$(call expect_failure,clock-spread,SPREAD_DB=$(NEGATIVE_DIR)/late_branch.odb)
+
+# Delay one gated branch
+LATE_IN  ?= $(FINAL)/$(TOP).odb
+LATE_OUT ?= $(NEGATIVE_DIR)/late_branch.odb
+late-branch:
+	@mkdir -p $(dir $(LATE_OUT)) $(NEGATIVE_DIR)
+	IN_DB=$(LATE_IN) OUT_DB=$(LATE_OUT).new $(call layout,tests/cases/late_branch.tcl,$(NEGATIVE_DIR))
+	@mv $(LATE_OUT).new $(LATE_OUT)

@@ -184,9 +184,9 @@ foreach clock {clk hclk} {
 # The group means, every gated branch and every bank clock pin must lie within the bar.
 set over [expr {$spread > $flow(group_spread) || abs([lindex $worst 0]) > $flow(group_spread)}]
 if {$over} {
-  puts [format "clock FAIL: group means %.1f ps apart, %s %+.1f ps from its group, at the %s corner, more than %d ps" \
+  puts [format "FAIL clock_spread: group means %.1f ps apart, %s %+.1f ps from its group, at the %s corner, more than %d ps" \
     $spread [lindex $worst 1] [lindex $worst 0] $corner $flow(group_spread)]
   error "clock: group spread over the limit"
 }
-puts [format "clock PASS: group means %.1f ps apart, %s %+.1f ps from its group, at the %s corner, within %d ps" \
+puts [format "PASS clock_spread: group means %.1f ps apart, %s %+.1f ps from its group, at the %s corner, within %d ps" \
   $spread [lindex $worst 1] [lindex $worst 0] $corner $flow(group_spread)]

@@ -108,3 +108,11 @@ command = "make check-ir-shift IR_DB=build/flow/final/galatia_iq.odb SCAN_CHAINS
 says = "FAIL ir_shift"
 needs = ["build/flow/final/galatia_iq.odb", "build/flow/scan/chains.tcl"]
 release = true
+
+[[fault]]
+name = "late_branch"
+build = "make late-branch LATE_IN=build/flow/final/galatia_iq.odb LATE_OUT=build/flow/final/galatia_iq.odb"
+command = "make clock-spread SPREAD_DB=build/flow/final/galatia_iq.odb"
+says = "FAIL clock_spread"
+needs = ["build/flow/final/galatia_iq.odb"]
+release = true
