@@ -8,10 +8,18 @@ staggered-clock scan in four groups and 16 chains. The behaviour behind the
 ports is in the *Galatia-IQ specification* and the *Galatia-IQ interface
 reference*. These notes give what you need to place the block in the core.
 
-The block is signed off. Run r06, a whole rebuild of commit 19399d8 from a
+Release 1.0 is signed off: run r06, a whole rebuild of commit 19399d8 from a
 clean checkout, gave SIGNOFF PASS with the project's own checks passing on
-the same layout, and release 1.0 was made from it. Every measured figure
-below is from that run and carries the tag (r06).
+the same layout. Release 1.1 gates the clocks of idle registers and of the
+banks. Its run r09, a whole rebuild of commit 1a9cd4e, gave SIGNOFF PASS, but
+the project's clock spread check fails on two bank clock pins, so 1.1 is not
+released. The views in ``views/`` and in ``build/handoff/`` are those of r09.
+The func models agree with flat timing within the tolerance. The shift
+models could not be compared, because the flat timer passes no clock edge
+through a clock gate whose test enable is held at 1 (r09).
+Figures tagged (r09) are release 1.1's. Figures tagged (r06) are release
+1.0's and stand where the outline, pins, grid and bumps are unchanged, or
+where 1.1 was not measured again.
 
 Outline and pins
 ----------------
@@ -137,11 +145,11 @@ as 2.4% at the workload's power because static drop scales with current.
 =======  =====================================  ===========================
 Mode     Assumed                                Worst static drop
 =======  =====================================  ===========================
-func     43.5 mW, the activity of the           VDD 1.92% (13.5 mV),
-         sustained workload at the typical      VSS 1.84% (12.9 mV) (r06)
+func     29.9 mW, the activity of the           1.265% (8.85 mV) on the
+         sustained workload at the typical      worst rail (r09)
          corner, 15 source points per rail
-shift    6.45 mW, every scan flop toggling in   VDD 0.227% (1.59 mV),
-         half the cycles of its group clock,    VSS 0.206% (1.44 mV) (r06)
+shift    every scan flop toggling in            VDD 0.218%, VSS 0.199%
+         half the cycles of its group clock,    (r09)
          offsets in 25 um steps
 =======  =====================================  ===========================
 
@@ -195,10 +203,13 @@ Clock          SS (ps)   TT (ps)   FF (ps)
 ``scan_clk3``  210.8     159.9     132.4
 =============  ========  ========  ========
 
-All arrivals are (r06). The four group trees are balanced at their roots to
-within the specification's 20 ps, and their means lie 12.3 ps apart at SS
-and 2.2 ps apart at FF (r06). The skew over the port registers of ``clk`` is
-8.8 ps at SS (r06), and the worst clock slew is 30.7 ps at TT (r06).
+All arrivals in the table are release 1.0's (r06). In release 1.1 the mean
+clock latency is 267.4 ps, the skew over the port registers 21.9 ps and the
+worst clock slew 36.3 ps (r09). The four group means lie 17.8 ps apart at SS
+(r09), within the specification's 20 ps, and every gated branch lies within
+12.2 ps of its group's ungated flops. The clock pins of banks 6 and 7 lie
+29.0 and 29.9 ps after the ungated group 0 flops at SS (r09), more than the
+20 ps that the specification allows, which is why 1.1 is not released.
 
 Resets
 ------
@@ -265,9 +276,9 @@ a ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF. In functional
 mode a scan end counts from its own clock, that of the flop it reaches
 (``clk``, or ``hclk`` in the fabric domain). ``scan_en`` is held in each mode
 and has no budget. On the routed block the worst functional setup slack is
-+25.8 ps at SS, the worst hold slack +11.7 ps at FF, and the worst issue
-output has +151.3 ps at SS (r06). In shift the worst setup slack is +1,525.1 ps at SS and the
-worst hold slack +11.7 ps at FF (r06).
++63.4 ps at SS and the worst hold slack +12.1 ps at FF (r09). In shift the
+worst setup slack is +1,456.9 ps at SS and the worst hold slack +12.1 ps at
+FF (r09).
 
 Scan
 ----
@@ -311,24 +322,34 @@ Power
 -----
 
 At the testbench's sustained workload, which offers four micro-ops every
-cycle, the block takes 43.5 mW, of which the eight banks take 20.6 mW (r06).
+cycle, the block takes 29.9 mW in release 1.1 (r09), against 43.5 mW in
+release 1.0 (r06).
 
-======================  ============
-Part                    Power (mW)
-======================  ============
-SRAM banks              20.62
-Combinational logic     9.94
-Sequential cells        9.01
-Clock network           3.97
-Total                   43.53
-of which leakage        1.25
-======================  ============
+======================  ===========  ===========
+Part                    1.0 (mW)     1.1 (mW)
+======================  ===========  ===========
+SRAM banks              20.62        13.81
+Combinational logic     9.94         8.63
+Sequential cells        9.01         4.49
+Clock network           3.97         2.99
+Total                   43.53        29.92
+of which leakage        1.25         1.14
+======================  ===========  ===========
 
-All figures are (r06). The power was computed at the typical corner in
-functional mode, with the activity of a 3,416 ns run of the testbench's
-workload that annotated every pin. That simulation has no cell delays, so
-glitch power is left out. The bank figure is what their Liberty view gives
-with the bank clocks ungated, and it is an estimate (see below).
+The power was computed at the typical corner in functional mode, with the
+activity of a 3,416 ns run of the testbench's workload that annotated every
+pin. That simulation has no cell delays, so glitch power is left out. The
+bank figure is what their Liberty view gives, and it is an estimate (see
+below). The view charges a bank's clock energy in every cycle that its clock
+reaches it, so the 6.81 mW saved by the bank clock gates rests on that view.
+
+Release 1.1 clocks idle registers through 155 integrated clock gates: one
+before each bank, on its chip enable, and others on the entry fields, the
+dependence rows, the training slots, the register response, the
+configuration registers, six event counters and the fabric request and read
+data registers. Every gate takes ``scan_en`` as its test enable, so every
+flop is clocked in shift. The specification gives each gate's enable and its
+measured duty (section *Clock gating*).
 
 SRAM model
 ----------

@@ -720,7 +720,11 @@ total                                            11.1
 Release 1.0 took 43.53 mW on the workload, so the expected power is about
 32.4 mW against the release's target of 38.0 mW. The flops alone give 4.4 mW,
 which would leave 39.1 mW. The banks give 6.7 mW, a saving that exists in the
-bank view's power model and rests on it.
+bank view's power model and rests on it. The signed-off layout of release 1.1
+takes 29.92 mW on the same workload (run r09): the banks 6.81 mW less than in
+release 1.0, the sequential cells 4.52 mW less, the clock network 0.98 mW less
+and the combinational logic 1.31 mW less, the last from the multiplexers taken
+out.
 
 Enable timing
 ~~~~~~~~~~~~~
