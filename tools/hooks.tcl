@@ -11,11 +11,13 @@ proc hook_report {} {
 }
 
 # Build clock trees
-# The limits on slew and skew are options of laypnr's own.
+# The limits on slew and skew are options of laypnr's own. The upper half of the levels get
+# double spacing, because without it the long nets of a gated subtree picked up coupling and
+# its flops came out up to 18 ps later after routing than on the global-route estimate.
 proc hook_clock_tree {} {
   global flow
   clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
-    -max_slew $flow(clock_slew) -max_skew $flow(clock_skew) -apply_ndr none
+    -max_slew $flow(clock_slew) -max_skew $flow(clock_skew) -apply_ndr half
 }
 
 # Repair on extracted wires
