@@ -140,6 +140,16 @@ if {$::env(LIB) ne {}} {
   close $file
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+
+  # Open the clock gates
+  # This timer passes no clock edge through a clock gate whose test enable is held at 1,
+  # as scan_en holds it in shift, and leaves its registers untimed. The test enables are
+  # held at 0 instead, which keeps the clock path through each gate and its delay.
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+  if {[llength $gates]} {
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  }
+  puts "handoff: [llength $gates] clock gates opened for timing"
   puts "handoff: $top linked with [file tail $::env(SPEF)] at the $corner corner, [dict size $arcs] pins to time"
 }
 
