@@ -212,7 +212,7 @@ signoff: final bumps
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks clock-spread SPREAD_DB=$(FINAL)/$(TOP).odb SCAN_NETLIST=$(FINAL)/$(TOP).v \
 	  SLVT_DESIGN=$(FINAL)/$(TOP).def IR_DB=$(FINAL)/$(TOP).odb
-	$(MAKE) handoff-reports handoff-negative cell-growth hold-causes pictures
+	$(MAKE) handoff-reports handoff-negative cell-growth hold-causes path-summary pictures
 
 # Release
 # Runs the sign-off command at its release bars on the build that make signoff left,

@@ -7,10 +7,10 @@ GROWTH_STAGES  := replace global scan place cts route final
 GROWTH_MACRO    = $(shell echo 'source $(FLOW_CONFIG); puts $$flow(macro)' | tclsh)
 GROWTH_DIR      = $(REPORTS_DIR)/growth
 
-.PHONY: cell-growth shift-hold hold-causes cell-growth-negative
+.PHONY: cell-growth shift-hold hold-causes path-summary cell-growth-negative
 
 # Pin thread count
-cell-growth shift-hold hold-causes: THREADS = 4
+cell-growth shift-hold hold-causes path-summary: THREADS = 4
 
 # Count cells by stage and kind
 # Every stage keeps a database, and the replacement and stitching stages keep nothing
@@ -76,3 +76,17 @@ hold-causes:
 cell-growth-negative:
 	@if python3 scripts/cell_growth.py --synth tests/cases/growth_synth.v --macro $(GROWTH_MACRO) \
 	  --stage final=tests/cases/growth_unknown.def; then echo "growth: a cell of no class passed"; exit 1; fi
+
+# Report worst paths by class
+# The block's worst path, the wakeup-select loop, the path class that set release 1.0's
+# worst slack, the clock gate enables and the bank pins, at SS with the sign-off's wires.
+PATHS_NETLIST ?= $(BUILD)/final/$(TOP).v
+PATHS_SPEF    ?= $(SPEF)
+path-summary:
+	@mkdir -p $(REPORTS_DIR)/paths
+	@FLOW_CONFIG=$(FLOW_CONFIG) NETLIST=$(PATHS_NETLIST) SPEF=$(PATHS_SPEF) SDC=$(FUNC_SDC) \
+	  REPORT=$(REPORTS_DIR)/path_summary.txt \
+	  sta -threads $(THREADS) -no_splash -exit scripts/path_summary.tcl > $(REPORTS_DIR)/paths/sta.log 2>&1 || \
+	  { grep -v 'Warning 1212' $(REPORTS_DIR)/paths/sta.log | tail -20; echo "FAIL path_summary"; exit 1; }
+	@grep -h '^paths:' $(REPORTS_DIR)/paths/sta.log
+	@cat $(REPORTS_DIR)/path_summary.txt
