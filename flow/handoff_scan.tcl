@@ -57,8 +57,8 @@ for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
     } elseif {$master eq $flow(lockup_cell)} {
       set kind lockup
       set next [$inst findITerm D]
-    } elseif {[regexp {^(BUF|HB|INV)} $master -> family] && [llength [input_pins $inst]] == 1} {
-      if {$family eq "INV"} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master -> family] && [llength [input_pins $inst]] == 1} {
+      if {$family in {INV CKINV}} {
         incr inverters
         lappend cells [list inverter [string map {\\ {}} [$inst getName]] $master {} {}]
       } else {

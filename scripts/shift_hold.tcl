@@ -26,7 +26,7 @@ proc is_lockup {cell} {
 }
 
 proc passes_through {cell} {
-  return [regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [get_property $cell ref_name]]
 }
 
 proc output_net {cell} {
