@@ -443,3 +443,60 @@ release 1.1.
      - minor
      - Corrected to 0.3 mW. The decision stands.
      - ``make gate-activity``
+
+Review of the bank clock hookup
+-------------------------------
+
+In r09 the clock pins of banks 6 and 7 came out 29.9 ps after the ungated
+group 0 flops at SS, because their gates hung on a net 63 um away. The
+revised hookup (specification, *Clock gating*, the paragraphs on the bank
+gates) feeds each bank gate from a buffer of its own on a group 0 leaf net,
+chosen by timing, and aims the bank clock 8 ps ahead of the flops. One reader
+who got only the requirements and that plan worked its cases. Run r11 is the
+sign-off run that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - No leaf can reach the target. The bank sees the leaf's arrival plus a
+       buffer, up to 110 um of wire and the gate, about 55 ps after the flops
+       on that leaf, so every bank lands near +40 ps.
+     - serious
+     - Not taken. The leaves tried include those that feed clock gates, which
+       the tree builder starts ahead of the flops by about a gate and its
+       subtree. From those the bank clock pins came out 9.2 ps early to
+       0.2 ps late against the ungated group 0 flops on the routed layout.
+       Where the best leaf misses the target, the bank lands late and the
+       spread check fails.
+     - ``make clock-spread`` in r11, and the clock tree stage's report of
+       each bank against its target
+   * - The lead is measured against all ungated group 0 flops, not those
+       that launch into the bank, and a far leaf loses the common part of
+       the clock paths (about 10 ps of hold at FF).
+     - minor
+     - Not changed. The saving is judged by the hold buffers on the bank
+       inputs after routing, not by the lead.
+     - bank input hold buffers in ``make hold-causes`` (r11)
+   * - The target is set at SS, but hold is decided at FF, where the cell
+       delays that the lead rests on shrink.
+     - minor
+     - Not changed. The bank pins lay 0.4 to 6.8 ps ahead of the mean at FF
+       on the same layout, so the saving at FF is smaller. The spread check
+       judges both corners.
+     - ``make clock-spread`` at FF (r11)
+   * - The plan put the gate's clock pin one buffer after the leaf, but the
+       gate stands at the bank, after the buffer and the long wire.
+     - minor
+     - Corrected: the gate's clock pin sees the clock one gate delay before
+       the bank clock pin, and its enable is timed there.
+     - clock gate enables in ``make path-summary`` (r11)
+   * - Setup into the banks: banks 6 and 7 move from +30 to -8 ps, 38 ps
+       off the 147 ps of r09.
+     - none
+     - Checked, no fault: more than 100 ps remain.
+     - paths into a bank in ``make path-summary`` (r11)

@@ -635,15 +635,33 @@ may move. The expected group sizes are those of release 1.0, 1,761, 1,831,
 1,761 and 1,761 flops, because the moves are made in units of at most 48
 flops.
 
-A bank's gate takes the place of the bank's clock buffer of release 1.0 at the
-same level of the group 0 tree, so the bank clock pin keeps the arrival that
-the flops that drive the bank's inputs are balanced to. The bank's inputs hold
-50 ps after its clock at every corner, and a later bank clock would add hold
-buffers on every input. The gate is an ``ICGx6p67DC``, which drives the 25 fF
-clock pin and its wire in 34.5 ps with a 49 ps slew at SS, against 40.2 ps and
-56 ps for the ``BUFx6f`` that it replaces (19.0 and 22.6 ps at FF). The bank
-clock pin is therefore about 6 ps earlier than in release 1.0, which gives the
-bank inputs that much more hold and costs their setup as much.
+A bank's gate is an ``ICGx6p67DC``, placed at the bank's clock pin, which it
+drives with its 25 fF. It is fed by a clock buffer of its own (``BUFx12f``),
+placed beside the driver of a leaf net of the group 0 tree that lies behind no
+gate. A leaf net reaches flops or clock gates, and the buffer adds only its
+input pin to it, so the wire of up to 110 um from there to the bank is driven
+by the buffer and does not slow the flops on that leaf. The clock tree stage
+tries every such leaf whose driver lies within 110 um of the bank clock pin,
+times the bank clock pin on estimated wires, and keeps the leaf that brings it
+nearest a target 8 ps ahead of the mean arrival at the ungated group 0 flops at
+SS. The leaves that feed clock gates arrive earlier than the flops by about the
+delay of a gate and its subtree, which the buffer and the bank's gate take up.
+Higher trunks are not tried, because the estimate put a bank hung from them
+about 10 ps later beside its flops than it came out after routing.
+
+The lead lowers the hold that the bank asks. Its inputs hold 50 ps after its
+clock at every corner, and every flop that drives them is in group 0, so a bank
+clock ahead of those flops needs fewer hold buffers on its 592 inputs. The
+paths into the banks had at least 147 ps of setup slack at SS in release 1.1's
+first layout (run r09), and those out of them at least 173 ps, so the lead
+costs no failing path. In release 1.0 the bank clock pins lay 6 to 14 ps after
+the group 0 flops at SS (run r06). The lead is aimed at the mean of all
+ungated group 0 flops, not at the flops that drive each bank, and the common
+part of their clock paths is not counted, so the saving is judged by the hold
+buffers on the bank inputs after routing. Each bank clock pin must lie within
+20 ps of that mean at SS and at FF, as every gated branch must (see Clock
+trees). The bank gate's clock pin sees the clock one gate delay before the bank
+clock pin, and its enable is checked there by the sign-off timing.
 
 Registers not gated
 ~~~~~~~~~~~~~~~~~~~
