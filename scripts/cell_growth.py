@@ -19,6 +19,7 @@ CLASSES = [
     ("ties", "tie cells", "master", r"^TIE(HI|LO)", True),
     ("lockups", "scan lockup latches", "name", r"^scan_lockup_", True),
     ("clock", "clock tree buffers", "name", r"^(clkbuf|clkinv|clkload)_", True),
+    ("bank_clock", "bank clock buffers", "name", r"^bank_clock_buffer_\d+$", True),
     ("setup", "setup repair (rebuffer, split, remap, clone)", "name", r"^(rebuffer|split|remap|clone)\d+$", True),
     ("hold", "hold repair (hold)", "name", r"^hold\d+$", True),
     ("scan_branch", "hold repair, scan branch splits (scan_branch)", "name", r"^scan_branch\d+$", True),
