@@ -452,7 +452,7 @@ group 0 flops at SS, because their gates hung on a net 63 um away. The
 revised hookup (specification, *Clock gating*, the paragraphs on the bank
 gates) feeds each bank gate from a buffer of its own on a group 0 leaf net,
 chosen by timing, and aims the bank clock 8 ps ahead of the flops. One reader
-who got only the requirements and that plan worked its cases. Run r11 is the
+who got only the requirements and that plan worked its cases. Run r12 is the
 sign-off run that followed.
 
 .. list-table::
@@ -473,7 +473,7 @@ sign-off run that followed.
        0.2 ps late against the ungated group 0 flops on the routed layout.
        Where the best leaf misses the target, the bank lands late and the
        spread check fails.
-     - ``make clock-spread`` in r11, and the clock tree stage's report of
+     - ``make clock-spread`` in r12, and the clock tree stage's report of
        each bank against its target
    * - The lead is measured against all ungated group 0 flops, not those
        that launch into the bank, and a far leaf loses the common part of
@@ -481,22 +481,22 @@ sign-off run that followed.
      - minor
      - Not changed. The saving is judged by the hold buffers on the bank
        inputs after routing, not by the lead.
-     - bank input hold buffers in ``make hold-causes`` (r11)
+     - bank input hold buffers in ``make hold-causes`` (r12)
    * - The target is set at SS, but hold is decided at FF, where the cell
        delays that the lead rests on shrink.
      - minor
      - Not changed. The bank pins lay 0.4 to 6.8 ps ahead of the mean at FF
        on the same layout, so the saving at FF is smaller. The spread check
        judges both corners.
-     - ``make clock-spread`` at FF (r11)
+     - ``make clock-spread`` at FF (r12)
    * - The plan put the gate's clock pin one buffer after the leaf, but the
        gate stands at the bank, after the buffer and the long wire.
      - minor
      - Corrected: the gate's clock pin sees the clock one gate delay before
        the bank clock pin, and its enable is timed there.
-     - clock gate enables in ``make path-summary`` (r11)
+     - clock gate enables in ``make path-summary`` (r12)
    * - Setup into the banks: banks 6 and 7 move from +30 to -8 ps, 38 ps
        off the 147 ps of r09.
      - none
      - Checked, no fault: more than 100 ps remain.
-     - paths into a bank in ``make path-summary`` (r11)
+     - paths into a bank in ``make path-summary`` (r12)

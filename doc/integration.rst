@@ -8,18 +8,14 @@ staggered-clock scan in four groups and 16 chains. The behaviour behind the
 ports is in the *Galatia-IQ specification* and the *Galatia-IQ interface
 reference*. These notes give what you need to place the block in the core.
 
-Release 1.0 is signed off: run r06, a whole rebuild of commit 19399d8 from a
-clean checkout, gave SIGNOFF PASS with the project's own checks passing on
-the same layout. Release 1.1 gates the clocks of idle registers and of the
-banks. Its run r09, a whole rebuild of commit 1a9cd4e, gave SIGNOFF PASS, but
-the project's clock spread check fails on two bank clock pins, so 1.1 is not
-released. The views in ``views/`` and in ``build/handoff/`` are those of r09.
-The func models agree with flat timing within the tolerance. The shift
-models could not be compared, because the flat timer passes no clock edge
-through a clock gate whose test enable is held at 1 (r09).
-Figures tagged (r09) are release 1.1's. Figures tagged (r06) are release
-1.0's and stand where the outline, pins, grid and bumps are unchanged, or
-where 1.1 was not measured again.
+Release 1.1 gates the clocks of idle registers and of the banks. It is
+signed off: run r12, a whole rebuild of commit 238ab63 from a clean checkout,
+gave SIGNOFF PASS with the project's own checks passing on the same layout,
+and the release run r13 caught every planted fault. The views in ``views/``
+and in ``build/handoff/`` are those of r12. Release 1.0 (run r06, commit
+19399d8) has the same outline, pins, grid and ports. Figures tagged (r12) are
+release 1.1's. Figures tagged (r06) are release 1.0's and stand where the
+outline, pins, grid and bumps are unchanged.
 
 Outline and pins
 ----------------
@@ -32,7 +28,7 @@ edge between y = 100.464 and 142.464 um (r06).
 .. figure:: ../runs/layout.png
    :width: 100%
 
-   The routed block with its pins by side (r06).
+   The routed block with its pins by side (r12).
 
 Every signal pin is a 0.024 x 0.084 um rectangle on the die edge, on M5 on
 the north and south sides and on M4 on the east and west sides. The pins of a
@@ -145,11 +141,11 @@ as 2.4% at the workload's power because static drop scales with current.
 =======  =====================================  ===========================
 Mode     Assumed                                Worst static drop
 =======  =====================================  ===========================
-func     29.9 mW, the activity of the           1.265% (8.85 mV) on the
-         sustained workload at the typical      worst rail (r09)
+func     30.1 mW, the activity of the           1.420% (9.94 mV) on the
+         sustained workload at the typical      worst rail (r12)
          corner, 15 source points per rail
-shift    every scan flop toggling in            VDD 0.218%, VSS 0.199%
-         half the cycles of its group clock,    (r09)
+shift    every scan flop toggling in            VDD 0.220%, VSS 0.211%
+         half the cycles of its group clock,    (r12)
          offsets in 25 um steps
 =======  =====================================  ===========================
 
@@ -195,21 +191,21 @@ measured from the clock pin.
 =============  ========  ========  ========
 Clock          SS (ps)   TT (ps)   FF (ps)
 =============  ========  ========  ========
-``clk``        228.2     175.7     147.8
-``hclk``       119.9     90.2      74.6
-``scan_clk0``  208.2     161.2     136.5
-``scan_clk1``  210.8     163.5     138.6
-``scan_clk2``  198.3     152.9     128.7
-``scan_clk3``  210.8     159.9     132.4
+``clk``        263.7     203.8     171.9
+``hclk``       155.8     117.3     96.7
+``scan_clk0``  221.3     171.3     144.5
+``scan_clk1``  252.8     195.1     164.5
+``scan_clk2``  218.6     169.9     144.6
+``scan_clk3``  223.4     171.6     143.8
 =============  ========  ========  ========
 
-All arrivals in the table are release 1.0's (r06). In release 1.1 the mean
-clock latency is 267.4 ps, the skew over the port registers 21.9 ps and the
-worst clock slew 36.3 ps (r09). The four group means lie 17.8 ps apart at SS
-(r09), within the specification's 20 ps, and every gated branch lies within
-12.2 ps of its group's ungated flops. The clock pins of banks 6 and 7 lie
-29.0 and 29.9 ps after the ungated group 0 flops at SS (r09), more than the
-20 ps that the specification allows, which is why 1.1 is not released.
+The arrivals are release 1.1's (r12), about 36 ps longer at SS than release
+1.0's, since the gated flops lie behind their gates. The skew over the port
+registers is 19.4 ps at SS and the worst clock slew 36.2 ps at TT (r12). The
+four group means lie 13.4 ps apart at SS and 8.4 ps at FF, every gated branch
+lies within 16.0 ps of its group's ungated flops, and the bank clock pins lie
+between 9.2 ps ahead of and 0.1 ps after the ungated group 0 flops at SS
+(r12), all within the specification's 20 ps.
 
 Resets
 ------
@@ -250,7 +246,7 @@ Port budgets
 A budget is the part of the clock period outside the block, measured from the
 mean clock arrival at the block's registers, so the block's insertion delay
 is not charged to it. At SS, for example, rename inputs must be valid at the
-pins 228.2 + 440 = 668.2 ps after the ``clk`` edge at the clock pin (r06).
+pins 263.7 + 440 = 703.7 ps after the ``clk`` edge at the clock pin (r12).
 Issue outputs are valid by 1,111 - 35 - 500 = 576 ps after the arrival at the
 registers.
 
@@ -276,9 +272,9 @@ a ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF. In functional
 mode a scan end counts from its own clock, that of the flop it reaches
 (``clk``, or ``hclk`` in the fabric domain). ``scan_en`` is held in each mode
 and has no budget. On the routed block the worst functional setup slack is
-+63.4 ps at SS and the worst hold slack +12.1 ps at FF (r09). In shift the
-worst setup slack is +1,456.9 ps at SS and the worst hold slack +12.1 ps at
-FF (r09).
++72.4 ps at SS and the worst hold slack +11.4 ps at FF (r12). In shift the
+worst setup slack is +1,452.9 ps at SS and the worst hold slack +11.4 ps at
+FF (r12).
 
 Scan
 ----
@@ -322,22 +318,22 @@ Power
 -----
 
 At the testbench's sustained workload, which offers four micro-ops every
-cycle, the block takes 29.9 mW in release 1.1 (r09), against 43.5 mW in
+cycle, the block takes 30.1 mW in release 1.1 (r12), against 43.5 mW in
 release 1.0 (r06).
 
 ======================  ===========  ===========
 Part                    1.0 (mW)     1.1 (mW)
 ======================  ===========  ===========
 SRAM banks              20.62        13.81
-Combinational logic     9.94         8.63
-Sequential cells        9.01         4.49
-Clock network           3.97         2.99
-Total                   43.53        29.92
-of which leakage        1.25         1.14
+Combinational logic     9.94         8.74
+Sequential cells        9.01         4.51
+Clock network           3.97         3.04
+Total                   43.53        30.10
+of which leakage        1.25         1.17
 ======================  ===========  ===========
 
 The power was computed at the typical corner in functional mode, with the
-activity of a 3,416 ns run of the testbench's workload that annotated every
+activity of a 3,426 ns run of the testbench's workload that annotated every
 pin. That simulation has no cell delays, so glitch power is left out. The
 bank figure is what their Liberty view gives, and it is an estimate (see
 below). The view charges a bank's clock energy in every cycle that its clock
@@ -400,16 +396,18 @@ Model comparison       ``model_check.txt``
 ports of the flat block on the sign-off's parasitics, at the model's corner
 and mode. A model may read optimistic by at most 5 ps or 3% of the value,
 because that can hide a violation in the chip, and pessimistic by at most
-20 ps or 5%, inside the 35 ps setup uncertainty. All four are within it
-(r06):
+20 ps or 5%, inside the 35 ps setup uncertainty. The flat timer passes no
+clock edge through a clock gate whose test enable is held at 1, so the flat
+reference holds the gates' test enables at 0, which keeps the clock path
+through each gate. All four models are within the tolerance (r12):
 
 ==========  ========  ===================  ======================================
 Model       Checks    Worst optimistic     Worst pessimistic
 ==========  ========  ===================  ======================================
-func, SS    1,674     0.3 ps (setup)       16.1 ps (minimum output delay)
-func, FF    1,674     0.1 ps (setup)       9.3 ps (minimum output delay)
-shift, SS   2,160     0.2 ps (setup)       17.2 ps (minimum output delay)
-shift, FF   2,160     0.1 ps (setup)       9.3 ps (minimum output delay)
+func, SS    1,674     0.4 ps (setup)       18.7 ps (minimum output delay)
+func, FF    1,674     0.1 ps (setup)       10.2 ps (minimum output delay)
+shift, SS   2,160     0.3 ps (setup)       18.8 ps (minimum output delay)
+shift, FF   2,160     0.1 ps (setup)       10.2 ps (minimum output delay)
 ==========  ========  ===================  ======================================
 
 The models' clock-to-output arcs carry no on-chip variation derate, so apply
@@ -434,13 +432,13 @@ What was not checked
   LEF pins, and the SRAM timing and power rest on one typical view.
 * LVS traced the metal and vias to the cells' pins and extracted no device,
   because the kit has no LVS deck. The kit has no antenna rules.
-* The DRC deck ran on 66 of the die's 330 windows, and 55,720 markers in 11
-  rules that stock blocks also break were not judged (r06).
+* The DRC deck ran on 66 of the die's 330 windows, and 60,416 markers in 11
+  rules that stock blocks also break were not judged (r12).
 * Power and IR drop were computed at the typical corner, and IR drop is
   static only. No dynamic drop and no electromigration analysis was run.
 * The slow and fast corners use the same extracted parasitics.
 * Equivalence was proved with ``scan_en`` low only, without ``scan_out``. One
-  compare point (``rn_ready``) rests on random simulation (r06).
+  compare point (``rn_ready``) rests on 20,000 random cycles (r12).
 * Clock domain crossings were searched in functional mode only.
 * Scan shift and capture were simulated on the final netlist without cell
   delays. No test patterns were generated and no fault coverage is known.

@@ -658,10 +658,13 @@ costs no failing path. In release 1.0 the bank clock pins lay 6 to 14 ps after
 the group 0 flops at SS (run r06). The lead is aimed at the mean of all
 ungated group 0 flops, not at the flops that drive each bank, and the common
 part of their clock paths is not counted, so the saving is judged by the hold
-buffers on the bank inputs after routing. Each bank clock pin must lie within
-20 ps of that mean at SS and at FF, as every gated branch must (see Clock
-trees). The bank gate's clock pin sees the clock one gate delay before the bank
-clock pin, and its enable is checked there by the sign-off timing.
+buffers on the bank inputs after routing: 1,048 in release 1.1 (run r12),
+against 1,838 with the gates of r09 and 1,412 in release 1.0 (run r06). Each
+bank clock pin must lie within 20 ps of that mean at SS and at FF, as every
+gated branch must (see Clock trees). In r12 the bank clock pins lay 9.2 ps
+ahead of it to 0.1 ps after it at SS, and 6.8 to 0.4 ps ahead at FF. The
+bank gate's clock pin sees the clock one gate delay before the bank clock pin,
+and its enable is checked there by the sign-off timing.
 
 Registers not gated
 ~~~~~~~~~~~~~~~~~~~
@@ -739,9 +742,9 @@ Release 1.0 took 43.53 mW on the workload, so the expected power is about
 32.4 mW against the release's target of 38.0 mW. The flops alone give 4.4 mW,
 which would leave 39.1 mW. The banks give 6.7 mW, a saving that exists in the
 bank view's power model and rests on it. The signed-off layout of release 1.1
-takes 29.92 mW on the same workload (run r09): the banks 6.81 mW less than in
-release 1.0, the sequential cells 4.52 mW less, the clock network 0.98 mW less
-and the combinational logic 1.31 mW less, the last from the multiplexers taken
+takes 30.10 mW on the same workload (run r12): the banks 6.81 mW less than in
+release 1.0, the sequential cells 4.50 mW less, the clock network 0.93 mW less
+and the combinational logic 1.20 mW less, the last from the multiplexers taken
 out.
 
 Enable timing
@@ -761,7 +764,10 @@ fabric request enable comes from ports with 1,250 ps of input delay in the
 2,500 ps ``hclk`` period, which leaves 2,500 - 35 - 1,250 - 80 (clock advance)
 - 77 (gate setup) - 60 (5% derate of the path) = about 1,000 ps for a
 three-input AND. The sign-off timing checks every gate's enable at SS and FF in
-both modes.
+both modes. In release 1.1 (run r12, ``make path-summary``) the worst enable
+has 160.9 ps of setup slack at SS in func: a dependence row's gate, reached
+from an entry's valid flag through the fire column. The bank gate enables
+have at least 294.9 ps.
 
 Floorplan
 ---------

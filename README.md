@@ -14,45 +14,41 @@ integrated clock gates.
 
 <img src="runs/layout.png" alt="Layout of the routed block, cells coloured by unit" width="560">
 
-**Release 1.1, signed off by the command but not released.** Release 1.1
-gates the clocks of idle registers and of the predictor banks (specification,
-section *Clock gating*). One `make signoff` from a clean checkout with an
-empty build folder gave SIGNOFF PASS at commit 1a9cd4e (run r09,
-`runs/r09_release11.rst`), with the locked limits, the outline goal and the
-power goal of at most 38.0 mW judged: the block takes 29.92 mW on the
-workload, against 43.53 mW in release 1.0. The project's own clock spread
-check failed on the same layout, because the clock pins of banks 6 and 7 lie
-29.9 ps after the ungated group 0 flops at SS, against a 20 ps bar. The
-release run (r10, at commit 4a172ea) passed 30 checks and failed `faults`,
-since the spread check's bad input cannot be judged while the check fails on
-the clean layout. The shift timing models also fail the project's comparison
-with flat timing. Release 1.1 is therefore not signed off. The figures below
-are r09's. `views/` holds the models of this layout.
+**Release 1.1, signed off and released.** Release 1.1 gates the clocks of
+idle registers and of the predictor banks (specification, section *Clock
+gating*). One `make signoff` from a clean checkout with an empty build folder
+gave SIGNOFF PASS at commit 238ab63 (run r12, `runs/r12_release11.rst`), with
+the locked limits, the outline goal and the power goal of at most 38.0 mW
+judged, and every project check passed on the same layout. The block takes
+30.10 mW on the workload, against 43.53 mW in release 1.0. The release run
+(r13) caught every planted fault. The figures below are r12's, and `views/`
+holds the models of this layout.
 
 | Release | Commit | Runs | State |
 |---|---|---|---|
 | 1.0 | 19399d8 | r06 (`make signoff`), r07 (release) | signed off and released, 43.53 mW |
-| 1.1 | 1a9cd4e (views, figures), 4a172ea (record) | r09 (`make signoff`), r10 (release) | SIGNOFF PASS; spread and model checks open, not released, 29.92 mW |
+| 1.1 | 238ab63 (layout, views), 6ce0d94 (record) | r12 (`make signoff`), r13 (release) | signed off and released, 30.10 mW |
 
 To build release 1.0, check out commit 19399d8 into an empty folder, link or
-make an empty `build/`, and run `make signoff`.
+make an empty `build/`, and run `make signoff`. Release 1.1 builds the same
+way from 238ab63.
 
-| Target | Limit | Measured (r09) | State |
+| Target | Limit | Measured (r12) | State |
 |---|---|---|---|
-| Power at the workload (goal of 1.1) | at most 38.0 mW | 29.92 mW (43.53 mW in 1.0) | closed, estimate (bank view) |
-| Setup at SS, func (900 MHz) | 0 ps slack | +63.4 ps | closed |
-| Setup at SS, shift (100 MHz) | 0 ps slack | +1,456.9 ps | closed, no path exception in shift |
-| Hold at SS and FF, func and shift | 0 ps slack | +12.1 ps (worst, FF) | closed |
+| Power at the workload (goal of 1.1) | at most 38.0 mW | 30.10 mW (43.53 mW in 1.0) | closed, estimate (bank view) |
+| Setup at SS, func (900 MHz) | 0 ps slack | +72.4 ps | closed |
+| Setup at SS, shift (100 MHz) | 0 ps slack | +1,452.9 ps | closed, no path exception in shift |
+| Hold at SS and FF, func and shift | 0 ps slack | +11.4 ps (worst, FF) | closed |
 | Port budgets: rename 440, load 610, training 550, issue 500, AHB 1,250 ps | met | met (`slack`, `sdc`) | closed |
-| Clock skew at port registers | 5% or 30 ps | 21.9 ps | closed |
-| Group clock trees (own script) | 20 ps, group means, gated branches and bank pins | means 17.8 ps apart, branches within 12.2 ps, banks 6 and 7 at +29.0 and +29.9 ps (SS) | **open** |
-| Clock slew, capacitance, fanout | Liberty and SDC | 13 of 13 items, clock slew 36.3 ps | closed |
+| Clock skew at port registers | 5% or 30 ps | 19.4 ps | closed |
+| Group clock trees (own script) | 20 ps, group means, gated branches and bank pins | means 13.4 ps apart (SS), branches within 16.0 ps, bank pins -9.2 to +0.1 ps | closed |
+| Clock slew, capacitance, fanout | Liberty and SDC | 13 of 13 items, clock slew 36.2 ps | closed |
 | Sustained dispatch a cycle | 4.0 | 4.000 over 2,400 cycles | closed; 3.998 with 45% dependent micro-ops (weakness) |
 | Sustained issue a cycle | 6.0 | 6.000 over 112 cycles | closed; rests on few cycles (weakness) |
-| Size | about 50,000 cells | 56,465 synthesized, 66,727 placed | `ENTRIES` = 40 from the first count (r01) |
-| SLVT share (own script) | at most 25% | 6.28% | closed |
-| Static IR, func, bump model | 2.4% at the workload's power | 1.265% on the worst rail (29.9 mW) | closed, estimate (SRAM power) |
-| Static IR, shift at 50% toggle (own script) | 2.4% | 0.218% VDD, 0.199% VSS | closed, estimate |
+| Size | about 50,000 cells | 56,465 synthesized, 65,862 placed | `ENTRIES` = 40 from the first count (r01) |
+| SLVT share (own script) | at most 25% | 10.54% | closed |
+| Static IR, func, bump model | 2.4% at the workload's power | 1.420% on the worst rail (30.1 mW) | closed, estimate (SRAM power) |
+| Static IR, shift at 50% toggle (own script) | 2.4% | 0.220% VDD, 0.211% VSS | closed, estimate |
 | DRC, LVS, routing, equivalence, crossings | no error | pass | closed |
 | Bench, gate simulation, coverage, mutants | bars of the command | pass; 28 of 30 and 20 of 20 mutants | closed by the bars; two survivors (weakness) |
 | Scan shift on the final netlist (own script) | all 16 chains | 16 of 16, shift-capture-shift clean | closed |
@@ -60,24 +56,29 @@ make an empty `build/`, and run `make signoff`.
 | Outline (locked goal) | at most 31,471 um2 | 31,471 um2, die 217.458 x 144.720 um | closed |
 | Utilization at the floorplan | 46% | 45.53% (fewer cells in the frozen outline) | closed within the floorplan check's 0.5% |
 | Hand-off views read back (own checks) | every view | LEF, 4 models, scan, SPEF, SDC, GDS | closed |
-| Timing models against flat timing (own check) | 5 ps or 3% optimistic, 20 ps or 5% pessimistic | func models within; shift models 1,235 findings | **open** |
+| Timing models against flat timing (own check) | 5 ps or 3% optimistic, 20 ps or 5% pessimistic | worst 0.4 ps optimistic, 18.8 ps pessimistic | closed |
 
 Open items and known weaknesses:
 
-* The clock spread check fails on banks 6 and 7 (above), which blocks the
-  release of 1.1. Their gates hang on the net above the nearest ungated group
-  0 leaf, more than 60 um away. `signoff/pending` lists it.
-* The shift timing models cannot be compared with flat timing: the flat
-  timer passes no clock edge through a clock gate whose test enable is held
-  at 1, so 1,225 shift arcs have no flat path, and ten minimum delays of
-  `ahb_hrdata` read up to 32.5 ps pessimistic. `signoff/pending` lists it.
-* Two mutants survive the locked testbench (r09): a starved flag held at 1 in
-  the starvation counter's gate enable, which changes no output, and bit 8 of
-  a training slot's tag held at 0 on the second update's path.
-* The functional hold buffers were not reduced: 3,226 against 2,300 in r06,
-  more in every cause (`runs/r09_hold_causes.txt`).
-* The bank saving, 6.81 mW of the 13.6 mW, rests on the kit's SRAM view,
+* Two mutants survive the locked testbench (r12): a starved flag held at 1 in
+  the starvation counter's gate enable, which only opens that gate more often
+  and changes no output, and bit 8 of a training slot's tag held at 0 on the
+  second update's path. The testbench is locked, so the better test that the
+  second needs cannot be added here.
+* The functional hold buffers are 2,393 against 2,300 in release 1.0
+  (`runs/r12_hold_causes.txt`). Those on the bank inputs fell from 1,412 to
+  1,048, because the bank clocks now lead the flops that drive them. Those
+  caused by skew between the group trees rose from 109 to 169, and those on
+  short paths from the input ports from 774 to 1,167. The port registers
+  now spread 19.4 ps about the mean clock arrival that the port budgets count
+  from, against 8.8 ps in 1.0, which is the likely cause of the second, but it
+  was not traced. Neither class was reduced.
+* The bank saving, 6.81 mW of the 13.4 mW, rests on the kit's SRAM view,
   which charges its clock energy in every cycle that the clock reaches it.
+* The worst gated branch lies 16.0 ps after its group's ungated flops at SS,
+  4 ps inside the spread check's bar. The placement estimate that the clock
+  tree stage aims the bank clocks with read up to 10 ps off the routed
+  result.
 * The sustained workload uses 35% dependent micro-ops. At 45%, and at seed 29,
   the 40-entry window fills and dispatch is 3.998 a cycle.
 * The issue figure counts only the cycles in which all six ports have a
@@ -119,6 +120,7 @@ check, and the early sign-off of the placed design. Other targets:
 | `make check-negative`, `make handoff-negative` | each own check and view check on a bad input, where it must fail |
 | `make cell-growth` | cells by stage and kind, and the shift hold buffers against functional setup |
 | `make hold-causes` | functional hold buffers by cause: bank inputs, skew between group trees, short paths |
+| `make path-summary` | the worst path of each class: the block, the wakeup-select loop, clock gate enables, bank pins |
 | `make gate-activity` | enable duty and change share of every clock gate on the workload, on the RTL |
 | `make density-compare` | the flow at two placement densities, compared at global route |
 | `make pictures` | the layout, congestion and worst-path pictures in `runs/` |
