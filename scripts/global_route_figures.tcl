@@ -141,21 +141,16 @@ puts [format "figures: cell_area %.1f um2" $cell_area]
 puts [format "figures: row_density %.3f" [expr {$cell_area / $row_area}]]
 
 # Load workload activity
-# The file ends in a loop over timer commands that laypnr lacks, so only its settings are
-# run, and each rate per second becomes transitions per period of clk.
+# Each rate per second in the sign-off command's activity file becomes transitions per
+# period of clk.
 set activity_file build/signoff/$flow(top)/activity/activity.tcl
 if {[info exists ::env(ACTIVITY)]} {
   set activity_file $::env(ACTIVITY)
 }
 if {[file isfile $activity_file]} {
-  namespace eval ::so {}
-  set file [open $activity_file]
-  while {[gets $file line] >= 0} {
-    if {[string match {set "::so::activity(*} $line]} {
-      eval $line
-    }
+  if {![run_hook read_activity]} {
+    error "figures: no reader of the activity file is set up"
   }
-  close $file
   set entries [array size ::so::activity]
   if {$entries == 0} {
     error "figures: $activity_file holds no activity"
