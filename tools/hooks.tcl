@@ -31,3 +31,17 @@ proc hook_routed_repair {} {
 proc hook_route_check {} {
   detailed_route -check_only -output_drc $::stage_dir/drc.rpt
 }
+
+# Read workload activity
+# The sign-off command's activity file ends in a loop over timer commands that laypnr
+# lacks, so only its settings lines are run, into ::so::activity.
+proc hook_read_activity {} {
+  namespace eval ::so {}
+  set file [open $::activity_file]
+  while {[gets $file line] >= 0} {
+    if {[string match {set "::so::activity(*} $line]} {
+      eval $line
+    }
+  }
+  close $file
+}
