@@ -4,6 +4,7 @@
     "rtl/iq_sync.sv",
     "rtl/iq_clock_mux.sv",
     "rtl/iq_clock_gate.sv",
+    "rtl/iq_tie_cell.sv",
     "rtl/iq_sram_bank.sv",
     "rtl/iq_wakeup_matrix.sv",
     "rtl/iq_age_matrix.sv",

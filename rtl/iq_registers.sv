@@ -32,6 +32,7 @@ module iq_registers (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4751_0001;
+  localparam logic [3:0]  REVISION = ID_VALUE[3:0];
 
   localparam logic [3:0] INDEX_ID     = 4'd0;
   localparam logic [3:0] INDEX_CTRL   = 4'd1;
@@ -58,6 +59,7 @@ module iq_registers (
   logic [COUNTERS-1:0][31:0] counter_q;
   logic                    config_enable;
   logic                    clk_response;
+  logic [3:0]              revision;
   logic                    clk_config;
   logic [COUNTERS-1:0]     clk_counter;
 
@@ -107,10 +109,19 @@ module iq_registers (
   assign hs_err   = hs_err_q;
   assign hs_rdata = hs_rdata_q;
 
+  // Metal revision
+  // Each bit of the revision comes from a tie cell of its own, which a metal-only change can
+  // swap for the spare tie cell of the other value placed beside it.
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_revision
+    iq_tie_cell #(.VALUE(REVISION[bit_index])) u_tie (
+      .value (revision[bit_index])
+    );
+  end
+
   // read multiplexer
   always_comb begin
     case (index)
-      INDEX_ID:     read_value = ID_VALUE;
+      INDEX_ID:     read_value = {ID_VALUE[31:4], revision};
       INDEX_CTRL:   read_value = {28'd0, train_enable, predict_enable, starve_enable, crit_enable};
       INDEX_THRESH: read_value = {18'd0, starve_limit, 2'd0, bf_thresh, 2'd0, lmc_thresh};
       INDEX_STATUS: read_value = {31'd0, init_done};
