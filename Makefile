@@ -11,7 +11,7 @@ export THREADS FLOW_SDC FUNC_SDC
 
 include tools/tools.mk
 
-STAGES := synth floorplan grid ir replace global scan place report cts route final
+STAGES := synth floorplan grid ir replace global spares scan place report cts route final
 .PHONY: $(STAGES) ci-flow check-floorplan clock-spread FORCE
 .DELETE_ON_ERROR:
 
@@ -73,12 +73,20 @@ $(BUILD)/global/$(TOP).odb: $(BUILD)/global/inputs.sha256
 	IN_DB=$(BUILD)/replace/$(TOP).odb SCAN_CHAINS=$(BUILD)/replace/chains.tcl $(call layout,flow/global.tcl,$(@D))
 	@grep -h 'worst slack' $(@D)/global.log
 
+# Place spare cells
+$(BUILD)/spares/inputs.sha256: FORCE $(BUILD)/global/$(TOP).odb flow/spares.tcl $(LOAD)
+	$(call input_hash)
+$(BUILD)/spares/$(TOP).odb: $(BUILD)/spares/inputs.sha256
+	@echo "flow: spare cells"
+	IN_DB=$(BUILD)/global/$(TOP).odb $(call layout,flow/spares.tcl,$(@D))
+	@grep -h '^flow:' $(@D)/spares.log
+
 # Stitch scan chains
-$(BUILD)/scan/inputs.sha256: FORCE $(BUILD)/global/$(TOP).odb flow/scan.tcl $(LOAD)
+$(BUILD)/scan/inputs.sha256: FORCE $(BUILD)/spares/$(TOP).odb flow/scan.tcl $(LOAD)
 	$(call input_hash)
 $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha256
 	@echo "flow: scan stitching"
-	IN_DB=$(BUILD)/global/$(TOP).odb $(call layout,flow/scan.tcl,$(@D))
+	IN_DB=$(BUILD)/spares/$(TOP).odb $(call layout,flow/scan.tcl,$(@D))
 	@grep -h '^flow:' $(@D)/scan.log
 
 # Place in detail
@@ -144,6 +152,7 @@ grid: $(BUILD)/grid/$(TOP).odb
 ir: $(BUILD)/ir/ir.rpt
 replace: $(BUILD)/replace/$(TOP).odb
 global: $(BUILD)/global/$(TOP).odb
+spares: $(BUILD)/spares/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb $(BUILD)/report/timing.rpt $(BUILD)/ir/ir.rpt
 report: $(BUILD)/report/timing.rpt

@@ -114,6 +114,40 @@ set flow(lockup_cell)     DLLx1_ASAP7_75t_R
 set flow(chain_tolerance) 0.02
 set flow(group_tolerance) 0.05
 
+# Spare cells
+# Every register lies within the reach of a cluster, the farthest that a metal-only fix can
+# run its nets at SS within the slack of the paths that spares serve (specification,
+# section Spare cells). Clusters are placed at global placement for 3 um less, which
+# legalization and repair may take. Gates and flops are RVT for leakage, and the strong
+# buffer LVT.
+set flow(spare_reach)     25.0
+set flow(spare_aim)       22.0
+set flow(fabric_modules)  {u_ahb_slave}
+set flow(spare_cluster) {
+  tiehi TIEHIx1_ASAP7_75t_R  1
+  tielo TIELOx1_ASAP7_75t_R  1
+  inv   INVx1_ASAP7_75t_R    2
+  nand  NAND2x1_ASAP7_75t_R  2
+  nor   NOR2x1_ASAP7_75t_R   2
+  ao    AO22x1_ASAP7_75t_R   2
+  aoi   AOI22x1_ASAP7_75t_R  1
+  oai   OAI22x1_ASAP7_75t_R  1
+  xor   XOR2x1_ASAP7_75t_R   2
+  buf   BUFx2_ASAP7_75t_R    2
+  drive BUFx4f_ASAP7_75t_L   1
+  flop  SDFHx1_ASAP7_75t_R   2
+}
+set flow(spare_units) {
+  entries   {u_entries}
+  matrices  {u_wakeup_matrix u_age_matrix}
+  select    {u_select u_issue}
+  dispatch  {u_dispatch}
+  predictor {u_predictor}
+  registers {u_registers u_ahb_slave}
+}
+set flow(spare_tie_high)  TIEHIx1_ASAP7_75t_R
+set flow(spare_tie_low)   TIELOx1_ASAP7_75t_R
+
 # Placement
 # A target of 0.60 packs the cells toward the middle of the core and leaves its edges as
 # spare area. Against 0.45 at global route (run r08) it gave 12.7% less wire, 19 ps more

@@ -254,6 +254,8 @@ proc nearest {inst bins} {
 }
 
 # Test whether a flop may move
+# Spare flops move like any other flop on a group's clk net, so the balance can take them
+# from the group that holds the port-tied flops.
 proc movable {inst group} {
   global frozen core_net
   return [expr {![dict exists $frozen [$inst getName]] && ![string match *stage?_q* [$inst getName]] &&
