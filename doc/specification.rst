@@ -17,18 +17,18 @@ the *Galatia-IQ interface reference*.
 Parameters
 ----------
 
-=================  =======  ===================================================
-Name               Value    Meaning
-=================  =======  ===================================================
-``ENTRIES``        40       scheduler entries, five select groups of eight
-``GROUP_SIZE``     8        entries per select group
-``DISPATCH_WIDTH`` 4        rename slots a cycle
-``ISSUE_PORTS``    6        issue ports, one grant each a cycle
-``TAG_WIDTH``      8        physical register tag (256 registers)
-``UOP_ID_WIDTH``   8        identifier returned with each grant
-``PC_WIDTH``       48       virtual PC
-predictor          8192x16  eight banks of 256 rows of 64 bits
-=================  =======  ===================================================
+==================  =======  ===================================================
+Name                Value    Meaning
+==================  =======  ===================================================
+``ENTRIES``         40       scheduler entries, five select groups of eight
+``GROUP_SIZE``      8        entries per select group
+``DISPATCH_WIDTH``  4        rename slots a cycle
+``ISSUE_PORTS``     6        issue ports, one grant each a cycle
+``TAG_WIDTH``       8        physical register tag (256 registers)
+``UOP_ID_WIDTH``    8        identifier returned with each grant
+``PC_WIDTH``        48       virtual PC
+predictor           8192x16  eight banks of 256 rows of 64 bits
+==================  =======  ===================================================
 
 ``ENTRIES`` may lie between 40 and 64 in steps of ``GROUP_SIZE``, and every
 unit follows it. The plan had 48. It was set from the first synthesis to come
@@ -241,13 +241,13 @@ Priority and age
 
 Each entry has a priority from its registers at the start of the cycle:
 
-===========  ==================================================================
-Priority     Condition
-===========  ==================================================================
-2 (starved)  CTRL.starve_enable and starvation count >= THRESH.starve_limit
-1 (critical) otherwise, CTRL.crit_enable and class is not 00
-0 (normal)   otherwise
-===========  ==================================================================
+============  ==================================================================
+Priority      Condition
+============  ==================================================================
+2 (starved)   CTRL.starve_enable and starvation count >= THRESH.starve_limit
+1 (critical)  otherwise, CTRL.crit_enable and class is not 00
+0 (normal)    otherwise
+============  ==================================================================
 
 Entry *a* is older than entry *b* when *a* was written in an earlier D1, or
 in the same D1 from a lower slot.
@@ -722,21 +722,21 @@ closed cycle. That saving rests on the kit's typical-only SRAM view, which
 charges the clock energy whether or not the chip enable is high, so it is an
 estimate.
 
-=====================  ===========  ===========  ==========
-Gate                   Enable duty  Change share Saving, mW
-=====================  ===========  ===========  ==========
-bank clock (mean)      0.656        0.656        6.66
-entry, port-tied       0.088        0.088        1.52
-entry, free            0.088        0.088        0.36
-dependence row         0.105        0.032        1.49
-training data          0.131        0.106        0.48
-training words         0.147        0.056        0.35
-register response      0.003        0.003        0.04
-configuration          0.007        0.000        0.01
-event counters 2 to 7  0.007-0.512  0.000-0.505  0.15
-fabric registers       0.007-0.013  0.007-0.012  0.04
-total                                            11.1
-=====================  ===========  ===========  ==========
+=====================  ===========  ============  ==========
+Gate                   Enable duty  Change share  Saving, mW
+=====================  ===========  ============  ==========
+bank clock (mean)      0.656        0.656         6.66
+entry, port-tied       0.088        0.088         1.52
+entry, free            0.088        0.088         0.36
+dependence row         0.105        0.032         1.49
+training data          0.131        0.106         0.48
+training words         0.147        0.056         0.35
+register response      0.003        0.003         0.04
+configuration          0.007        0.000         0.01
+event counters 2 to 7  0.007-0.512  0.000-0.505   0.15
+fabric registers       0.007-0.013  0.007-0.012   0.04
+total                                             11.1
+=====================  ===========  ============  ==========
 
 Release 1.0 took 43.53 mW on the workload, so the expected power is about
 32.4 mW against the release's target of 38.0 mW. The flops alone give 4.4 mW,
@@ -853,6 +853,148 @@ The SRAM's Liberty view is characterized at one typical condition (0.7 V,
 25 C) with a flat 218 ps clock-to-output and 50 ps setup and hold, and the
 sign-off timing applies it at both corners with a 10% derate. Every figure on
 a path to or from a bank, and the bank power, is therefore an estimate.
+
+Spare cells
+-----------
+
+The block carries spare gates, spare flops and a metal revision field, so
+that a late fix can be made in the metal layers alone, on the routed database
+of a release, without a new placement. A metal-only change may alter signal
+wires and vias on M1 to M7, the connections to spare cells and the revision
+bits. It must keep every cell and its place, fill included, the pins, the
+outline, the power grid, and the wiring of every clock net, which it holds as
+special wires while the changed nets are routed. The sign-off command's
+frozen check holds the base layers, pins and outline of such a change, and
+the clock spread check (``make clock-spread``) runs again after it.
+
+Fixes served
+~~~~~~~~~~~~
+
+The spares are sized for the fixes below, each a cone taken from this RTL.
+The cell counts are counted by hand from the RTL, not synthesized.
+
+========================================  ==========================================  =========
+Fix                                       Cone                                        Spares
+========================================  ==========================================  =========
+New enable bit in the control register    flop with its write multiplexer (AO22 and   1 flop, 5
+(bit 4, a chicken bit)                    inverter), the write decode term, the read  gates
+                                          multiplexer term, one gate where it acts
+Another event on counter 7 (flushes)      two-bit increment from two events (XOR2     4 gates
+                                          and NAND2 with an inverter), one term in
+                                          the counter's gate enable
+One term of an issue control              one AOI22 or OAI22 with an inverter on the  1 to 3
+(``iss_valid`` of a port, a term of the   port's or the formula's output              gates
+``rn_ready`` formula)
+Training takes its bank after 12 cycles   one AND of two age bits in place of bit 4,  8 gates
+of waiting, not 16                        in each of the eight banks' arbiters
+Hold fix after routing                    one to three buffers at the endpoint        1 to 3
+                                                                                      BUFx2
+Setup fix after routing                   a strong buffer that splits a long net      1 BUFx4f
+========================================  ==========================================  =========
+
+Spares cannot serve a change that repeats in every entry, every matrix row or
+every select group (40 copies or more in one region), a new port, a new clock
+gate, or a change that needs more flops in one place than two or three
+clusters hold. These need a new placement.
+
+Cluster
+~~~~~~~
+
+The spares stand in clusters of 19 cells, each with a tie cell of each value
+of its own. Every gate input and every spare flop's D is tied through the
+cluster's own tie cells, the AND-type gates (NAND2, AO22, AOI22) high and
+the others low, so that no tie net runs outside the cluster. Gate outputs
+are unloaded. The gates are RVT, for leakage, except the strong buffer, which
+is LVT to drive a long net. Every gate is of x1 drive or more. The kit has no
+MUX2, so a multiplexer is an AO22 or an AOI22 with an inverter on the
+select, and a delay is a buffer, since the kit's delay cells are barred with
+the other fractional-drive cells.
+
+=======  ======================  =====  ========================================
+Kind     Cell                    Count  Reason
+=======  ======================  =====  ========================================
+tiehi    TIEHIx1_ASAP7_75t_R     1      ties, and a constant 1 for a fix
+tielo    TIELOx1_ASAP7_75t_R     1      ties, and a constant 0 for a fix
+inv      INVx1_ASAP7_75t_R       2      polarity, multiplexer select
+nand     NAND2x1_ASAP7_75t_R     2      one term of an enable or a decode
+nor      NOR2x1_ASAP7_75t_R      2      one term of an enable or a decode
+ao       AO22x1_ASAP7_75t_R      2      two-way multiplexer, read term
+aoi      AOI22x1_ASAP7_75t_R     1      inverting multiplexer, select term
+oai      OAI22x1_ASAP7_75t_R     1      select or issue term
+xor      XOR2x1_ASAP7_75t_R      2      increment bit, compare bit
+buf      BUFx2_ASAP7_75t_R       2      hold delay
+drive    BUFx4f_ASAP7_75t_L      1      setup, a long net
+flop     SDFHx1_ASAP7_75t_R      2      one more state bit each
+=======  ======================  =====  ========================================
+
+A cluster takes 8.96 um of row, 2.42 um2, placed in two rows.
+
+Spare flops are scan flops like every other. Each joins the clock net of the
+nearest ungated register of its unit before the tree is built, so that the
+tree balances it like any other flop of its group, and it is stitched into a
+chain by location. The scan balance may move it to another group's ungated
+clock net like any free flop. Only its D is tied. It carries no dont_touch,
+because the tree builder stops on a dont_touch sink. A fix that uses it
+rewires only its D and its functional loads, so its clock and its place in the
+chain stay. Spare gates and tie cells are dont_touch, so that repair neither
+sizes nor removes them. Every spare cell is fixed in place (FIRM) so that
+repair, the tree and detailed placement never move it. All spare cells are
+named ``spare_UNIT_N_KIND_M``, where N is the cluster and M the copy.
+
+Placement
+~~~~~~~~~
+
+A fix inserts a spare gate into a path: the driver runs a net to the cluster,
+and the spare drives a net back. At SS an x1 gate adds 6.4 ps per fF, about
+1.1 ps per um of M2 or M3 wire at 0.17 fF per um, and its own delay is about
+20 ps. With the cluster 25 um from the path at most, the fix costs about
+25 + 28 + 20 = 75 ps. The paths that spares serve have at least 155 ps of
+setup slack at SS in release 1.1 (the wakeup-select loop 155.8 ps, the port
+field to counter paths 168.3 ps, the gate enables 160.9 ps), so such a fix
+keeps at least half of it. Every register therefore lies within 25 um of a
+cluster, Manhattan distance.
+
+The spare stage runs after global placement and before scan stitching and
+the tree (``make spares``), and makes spare gates and spare flops together.
+It first shares the logic among six units: each gate belongs to the unit
+whose registers it reaches in the fewest steps back from their inputs. The
+logic covers about its cell area over the placement density (0.60), and each
+cluster covers a square 25 um on a side, so the count starts at that area
+over 625 um2, shared among the units by their logic. The centres are then
+chosen among each unit's registers, each time the register farthest from the
+clusters so far. While any register lies beyond 25 um, its unit gets one
+more cluster. Each cluster is then placed on the nearest free sites, clear of
+the taps and the macro halos.
+
+==========  ========================================  ==========  ===========  ========
+Unit        Modules                                   Logic, um2  First count  Clusters
+==========  ========================================  ==========  ===========  ========
+entries     ``iq_entries``                            3,215       9            14
+matrices    ``iq_wakeup_matrix``, ``iq_age_matrix``   2,482       7            9
+select      ``iq_select``, ``iq_issue``               239         1            1
+dispatch    ``iq_dispatch``                           115         1            5
+predictor   ``iq_predictor``, beside the banks        1,198       3            12
+registers   ``iq_registers``, ``iq_ahb_slave``        435         1            4
+total                                                 7,685       22           45
+==========  ========================================  ==========  ===========  ========
+
+Dispatch and the predictor get more clusters than their logic, because their
+registers spread along the north edge under the banks. The farthest register
+lies 24.9 um from its nearest cluster. The 45 clusters take 855 cells and
+109 um2, 1.2% of the standard-cell area. At the typical corner they leak
+about 0.25 uW (the strong buffers most of it), and the 90 spare flops on
+ungated clocks take about 0.15 mW of clock power, 0.5% of the block's.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The low four bits of the ID register are the metal revision. Each bit is
+driven by a tie cell of its own (``iq_tie_cell``), which synthesis and
+placement keep, and the spare stage fixes each one in place with a spare tie
+cell of the other value beside it (``spare_revision_B_tiehi`` or
+``spare_revision_B_tielo``). A metal-only change flips a bit by moving its
+load from one tie cell to the other. In release 1.2 the field reads 1, so
+the ID register still reads 0x47510001.
 
 Verification
 ------------
