@@ -190,27 +190,32 @@ proc clocked {cell} {
 }
 
 # Trace the netlist
-# Used only for a buffer without an early path in sign-off mode. Its endpoints are the
+# Used for a buffer without an early path in sign-off mode. Its endpoints are the
 # clocked pins in the chain's fanout, its launches the clocked cells and input ports in
-# the fan-in of the chain's first buffer.
-proc fanout_ends {cell} {
+# the fan-in of the chain's first buffer. The same forward walk from the input ports
+# finds the registers that capture each interface.
+proc clocked_loads {nets} {
   set ends {}
   set seen [dict create]
-  set queue [list $cell]
+  set queue $nets
   while {[llength $queue]} {
-    set current [lindex $queue end]
+    set net [lindex $queue end]
     set queue [lrange $queue 0 end-1]
-    foreach pin [loads [output_net $current]] {
+    foreach pin [loads $net] {
       set load [get_cells -of_objects $pin]
       if {[clocked $load]} {
         lappend ends [get_full_name $pin]
       } elseif {![dict exists $seen [get_full_name $load]]} {
         dict set seen [get_full_name $load] 1
-        lappend queue $load
+        lappend queue {*}[output_net $load]
       }
     }
   }
   return [lsort -unique $ends]
+}
+
+proc fanout_ends {cell} {
+  return [clocked_loads [output_net $cell]]
 }
 
 proc fanin_starts {cell} {
@@ -282,6 +287,27 @@ proc chain_delay {path buffer} {
   return [expr {[lindex $arrivals $last+1] - [lindex $arrivals $first]}]
 }
 
+# Sort ports by interface
+set interfaces {
+  rename       "rename dispatch" {^rn_(?!la_)}
+  lookahead    "lookahead PC"    {^rn_la_}
+  load         "load wakeup"     {^ld_}
+  training     "training"        {^tr_}
+  ahb          "AHB"             {^ahb_}
+  core_reset   "core reset"      {^rst_n$}
+  fabric_reset "fabric reset"    {^hresetn$}
+}
+
+proc port_interface {port} {
+  global interfaces
+  foreach {key label pattern} $interfaces {
+    if {[regexp $pattern $port]} {
+      return $key
+    }
+  }
+  return other
+}
+
 # Classify each functional buffer
 # The trace is by timing, at the fast corner. Each buffer's endpoints are those of the
 # early paths through its output, up to ten launches an endpoint. A path is served by the
@@ -296,6 +322,8 @@ set mixed [dict create bank_input 0 group_skew 0 short_path 0]
 set pairs [dict create]
 set spare 0
 set from_port 0
+set port_buffers [dict create]
+set other_ports {}
 set traced {}
 set rows {}
 foreach cell $functional {
@@ -306,8 +334,9 @@ foreach cell $functional {
   set worst {}
   foreach path $paths {
     set slack [get_property $path slack]
-    set entry [path_cause [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    lappend entry $slack
+    set start [get_full_name [get_property $path startpoint]]
+    set entry [path_cause $start [get_full_name [get_property $path endpoint]]]
+    lappend entry $slack $start
     if {$worst eq {} || $slack < [lindex $worst 4]} {
       set worst $entry
     }
@@ -331,7 +360,7 @@ foreach cell $functional {
     }
     foreach endpoint $ends {
       foreach start $starts {
-        lappend served [concat [path_cause $start $endpoint] [list {}]]
+        lappend served [concat [path_cause $start $endpoint] [list {} $start]]
       }
     }
     lappend traced $buffer
@@ -355,12 +384,16 @@ foreach cell $functional {
   if {[llength $kinds] > 1} {
     dict incr mixed $cause
   }
-  lassign $chosen cause endpoint launch capture slack
+  lassign $chosen cause endpoint launch capture slack start
   if {$cause eq "group_skew"} {
     dict incr pairs [list $launch $capture]
   }
   if {$cause eq "short_path" && $launch eq "port"} {
     incr from_port
+    dict incr port_buffers [port_interface $start]
+    if {[port_interface $start] eq "other"} {
+      lappend other_ports $start
+    }
   }
   set endpoints [llength [lsort -unique [lmap entry $served {lindex $entry 1}]]]
   lappend rows [list $buffer $cause $endpoint $launch $capture $slack $endpoints [expr {[llength $kinds] > 1}]]
@@ -407,6 +440,171 @@ foreach check $checks {
   if {$ours != $theirs} {
     incr failed
   }
+}
+
+# Read fast arrival at a pin
+# Gives the clock and the early and late arrival of the pin's rise under that clock's rising
+# edge, read from report_arrival as the sign-off command's own proc reads them.
+proc fast_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene fast -digits 6 $pin}
+  set found [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text]
+  if {[llength $found] != 4} {
+    error "hold_causes: FAIL [get_full_name $pin] has [expr {[llength $found] / 4}] rising clock arrivals at the fast corner, not one"
+  }
+  return [lrange $found 1 3]
+}
+
+# Test for a clock gate above a net
+proc behind_gate {net} {
+  global gated_net
+  set name [$net getName]
+  if {[info exists gated_net($name)]} {
+    return $gated_net($name)
+  }
+  set gated 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[clock_gate $driver]} {
+      set gated 1
+    } elseif {![[$driver getMaster] isSequential]} {
+      set inputs {}
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend inputs [$input getNet]
+        }
+      }
+      if {[llength $inputs] == 1} {
+        set gated [behind_gate [lindex $inputs 0]]
+      }
+    }
+  }
+  set gated_net($name) $gated
+  return $gated
+}
+
+# Find reference registers
+# The sign-off command's proc is asked once more on the same timing. Every port's early
+# arrival must equal its reference's early arrival, or the constraints count from another
+# register and the gaps below would be wrong.
+set references [dict create]
+set interface_clock [dict create]
+set interface_ports [dict create]
+foreach {key label pattern} $interfaces {
+  set ports [lsearch -all -inline -regexp [lmap port [get_ports * -filter "direction == input"] {get_full_name $port}] $pattern]
+  if {![llength $ports]} {
+    error "hold_causes: FAIL no input port of the $label interface matches $pattern"
+  }
+  dict set interface_ports $key $ports
+  foreach port $ports {
+    lassign [fast_arrival [get_ports $port]] clock early late
+    if {![dict exists $references $clock]} {
+      set words [at_mean_arrival $clock]
+      set at [lsearch -exact $words -reference_pin]
+      if {$at < 0} {
+        error "hold_causes: FAIL at_mean_arrival $clock gives no reference register: $words"
+      }
+      set pin [lindex $words $at+1]
+      set timing [fast_arrival $pin]
+      if {[lindex $timing 0] ne $clock} {
+        error "hold_causes: FAIL reference [get_full_name $pin] of $clock has no rising $clock arrival at the fast corner"
+      }
+      dict set references $clock [list [get_full_name $pin] {*}[lrange $timing 1 2]]
+    }
+    if {abs($early - [lindex [dict get $references $clock] 1]) > 0.001} {
+      error "hold_causes: FAIL input port $port arrives early at $early ps, not at the early arrival of reference\
+        [lindex [dict get $references $clock] 0]"
+    }
+    if {[dict exists $interface_clock $key] && [dict get $interface_clock $key] ne $clock} {
+      error "hold_causes: FAIL the $label interface has ports on [dict get $interface_clock $key] and $clock"
+    }
+    dict set interface_clock $key $clock
+  }
+}
+
+# Trace capture registers
+# A register counts if a port reaches its D input through gates and repair buffers alone. A
+# clock gate whose enable a port reaches counts as a register too. Other clocked pins are
+# listed by kind.
+set captures [dict create]
+set other_pins [dict create]
+foreach {key label pattern} $interfaces {
+  set registers {}
+  foreach end [clocked_loads [get_nets -of_objects [get_ports [dict get $interface_ports $key]]]] {
+    set name [owner $end]
+    set inst [$block findInst $name]
+    set pin_name [lindex [split $end /] end]
+    if {[clock_gate $inst] ? $pin_name eq "ENA" : ([[$inst getMaster] isSequential] && ![is_lockup [get_cells $name]] && $pin_name eq "D")} {
+      lappend registers $name
+    } else {
+      dict lappend other_pins $label "[[$inst getMaster] getName]/$pin_name"
+    }
+  }
+  set registers [lsort -unique $registers]
+  if {![llength $registers]} {
+    error "hold_causes: FAIL no port of the $label interface reaches a register"
+  }
+  set rows_here {}
+  foreach name $registers {
+    set inst [$block findInst $name]
+    set clock_term [$inst findITerm CLK]
+    if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
+      error "hold_causes: FAIL capture register $name has no clock net"
+    }
+    lappend rows_here [list $name [clock_gate $inst] [behind_gate [$clock_term getNet]] {*}[fast_arrival [get_pins $name/CLK]]]
+  }
+  dict set captures $key $rows_here
+  puts "hold_causes: capture registers of the $label interface: [llength $registers]"
+}
+
+# Summarize each interface
+# Only registers on the interface's own clock have a hold check against its reference,
+# so the arrivals and gaps are taken over those alone.
+set capture_rows {}
+foreach {key label pattern} $interfaces {
+  set clock [dict get $interface_clock $key]
+  set reference_early [lindex [dict get $references $clock] 1]
+  set lates {}
+  set gate_count 0
+  set gated_count 0
+  set foreign 0
+  foreach row [dict get $captures $key] {
+    lassign $row name is_gate gated register_clock early late
+    incr gate_count $is_gate
+    incr gated_count $gated
+    if {$register_clock eq $clock} {
+      lappend lates $late
+    } else {
+      incr foreign
+    }
+  }
+  if {![llength $lates]} {
+    error "hold_causes: FAIL no capture register of the $label interface is on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+  lappend capture_rows [list $label [llength [dict get $interface_ports $key]] [llength [dict get $captures $key]] \
+    $gate_count $gated_count $foreign $clock $mean [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] \
+    [expr {$mean - $reference_early}] [expr {[dict exists $port_buffers $key] ? [dict get $port_buffers $key] : 0}]]
+}
+
+# Read mean clock arrivals
+set clock_means [dict create]
+foreach clock [lsort [dict keys $references]] {
+  foreach corner $flow(corners) {
+    set mean [mean_clock_arrival $clock $corner]
+    if {$mean == 0.0} {
+      error "hold_causes: FAIL mean_clock_arrival $clock $corner found no register on a built tree"
+    }
+    dict set clock_means $clock $corner $mean
+  }
+}
+
+# Check port buffer counts
+set counted [tcl::mathop::+ 0 {*}[dict values $port_buffers]]
+if {$counted != $from_port} {
+  error "hold_causes: FAIL $counted port path buffers sorted by interface, against $from_port from input ports"
 }
 
 # Write list
@@ -465,6 +663,55 @@ if {[llength $scan_and_functional]} {
   puts $file ""
   puts $file "Left out as in the shift hold report, since they drive scan and functional loads:"
   puts $file "[join $scan_and_functional {, }]."
+}
+puts $file ""
+puts $file "Input-capturing registers by interface at the fast corner"
+puts $file [format "%-16s %5s %9s %5s %5s  %-5s %9s %8s %8s %6s %7s" \
+  interface ports registers gates gated clock "late mean" "late min" "late max" gap buffers]
+foreach row $capture_rows {
+  lassign $row label ports registers gate_count gated_count foreign clock mean low high gap buffers
+  puts $file [format "%-16s %5d %9d %5d %5d  %-5s %9.1f %8.1f %8.1f %6.1f %7d" \
+    $label $ports $registers $gate_count $gated_count $clock $mean $low $high $gap $buffers]
+}
+if {[dict exists $port_buffers other]} {
+  puts $file [format "%-16s %5s %9s %5s %5s  %-5s %9s %8s %8s %6s %7d" "other ports" - - - - - - - - - [dict get $port_buffers other]]
+}
+puts $file ""
+puts $file [format "%-6s %-52s %6s %6s %10s %10s" clock "reference register" early late "mean fast" "mean slow"]
+dict for {clock reference} $references {
+  lassign $reference name early late
+  puts $file [format "%-6s %-52s %6.1f %6.1f %10.1f %10.1f" $clock $name $early $late \
+    [dict get $clock_means $clock fast] [dict get $clock_means $clock slow]]
+}
+puts $file ""
+puts $file "Times are in ps. A register is counted if an input port reaches its D input through"
+puts $file "gates and repair buffers alone. A clock gate whose enable a port reaches counts as a"
+puts $file "register and is shown under gates. Gated registers are clocked from behind a clock"
+puts $file "gate. Late arrival is that of the register's clock pin. The gap is the mean late"
+puts $file "arrival less the reference's early arrival, where every input port of the clock"
+puts $file "starts at the fast corner. The mean arrivals are those of mean_clock_arrival in the"
+puts $file "sign-off command. Buffers are the short path buffers from input ports above, by the"
+puts $file "port of the path that each was classified by."
+if {[llength $other_ports] || [dict size $other_pins] || [llength [lsearch -all -inline -not -index 5 $capture_rows 0]]} {
+  puts $file ""
+}
+if {[llength $other_ports]} {
+  puts $file "Other ports are those of no interface: [join [lsort -unique $other_ports] {, }]."
+}
+foreach row $capture_rows {
+  lassign $row label ports registers gate_count gated_count foreign clock
+  if {$foreign} {
+    puts $file "$foreign capture registers of the $label interface are on another clock than $clock\
+      and are left out of its arrivals."
+  }
+}
+dict for {label kinds} $other_pins {
+  set counts [dict create]
+  foreach kind $kinds {
+    dict incr counts $kind
+  }
+  puts $file "Ports of the $label interface also reach other clocked pins, not counted:\
+    [join [lmap {kind count} $counts {string cat $count " " $kind}] {, }]."
 }
 close $file
 puts [exec cat $::env(REPORT)]

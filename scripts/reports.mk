@@ -55,7 +55,9 @@ shift-hold:
 # Break functional hold buffers down by cause
 # The sign-off's fast parasitics serve the final layout, the final timing's fast SPEF file
 # serves any other, and HOLD_SPEF= estimates wires from placement. The counts are checked
-# against those of make cell-growth, which must have run on the same layout.
+# against those of make cell-growth, which must have run on the same layout. The report
+# ends with the registers that capture each input interface, timed against the register
+# that the port budgets count from.
 HOLD_DB   ?= $(FINAL)/$(TOP).odb
 HOLD_SPEF ?= $(firstword $(wildcard $(if $(filter $(FINAL)/$(TOP).odb,$(HOLD_DB)),$(dir $(SPEF))FF.spef) \
   $(dir $(HOLD_DB))timing_fast/$(TOP).spef))

@@ -119,7 +119,7 @@ check, and the early sign-off of the placed design. Other targets:
 | `make clock-spread` | the own check of the group trees, gated branches and bank clock pins at SS and FF |
 | `make check-negative`, `make handoff-negative` | each own check and view check on a bad input, where it must fail |
 | `make cell-growth` | cells by stage and kind, and the shift hold buffers against functional setup |
-| `make hold-causes` | functional hold buffers by cause: bank inputs, skew between group trees, short paths |
+| `make hold-causes` | functional hold buffers by cause: bank inputs, skew between group trees, short paths, and the registers that capture each input interface with their clock arrival against the port reference |
 | `make path-summary` | the worst path of each class: the block, the wakeup-select loop, clock gate enables, bank pins |
 | `make gate-activity` | enable duty and change share of every clock gate on the workload, on the RTL |
 | `make density-compare` | the flow at two placement densities, compared at global route |
