@@ -500,3 +500,124 @@ sign-off run that followed.
      - none
      - Checked, no fault: more than 100 ps remain.
      - paths into a bank in ``make path-summary`` (r12)
+
+Review of the spare cell plan
+-----------------------------
+
+Release 1.2 adds spare gates, spare flops and a metal revision field
+(specification, *Spare cells*) to a new layout, for a later change made in
+the metal layers alone. The first seven cases below were found by reading
+the plan against release 1.1's scripts and run records. One reader who got
+only the requirements and that section then worked fix cases through it, and
+gave the last six. Run r14 is the sign-off run that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - A spare flop with a tied clock stops scan stitching, the clock spread
+       check, the floorplan check's group counts, shift IR and cell growth,
+       and can later be clocked only by loading a balanced leaf.
+     - serious
+     - Spare flops are scan flops on an ungated clk net of their unit's
+       group, joined before the tree and stitched by location. Only D is
+       tied. Cell growth counts spares as a class of their own, and the
+       other scripts count spare flops as the group flops they are.
+     - ``make check-spares``, ``make clock-spread``, ``make checks`` and
+       ``make cell-growth`` in r14
+   * - The margin of a gated branch must survive the metal-only change's
+       rerouting, in which new signal nets run beside the leaves, not only
+       1.2's own routing.
+     - serious
+     - 1.2 aims every gated branch, bank clock pin and group mean gap within
+       15 ps at SS and FF on the routed layout. The metal-only change holds
+       every clock net's wiring as special wires and runs the spread check
+       again.
+     - ``make clock-spread`` at SS and FF in r14
+   * - The port-path hold class was judged on the 19.4 ps port skew, a
+       slow-corner figure over input and output registers, while the buffers
+       serve ungated input registers at FF against the register that the
+       budgets count from, which moves with the gated branches.
+     - medium
+     - ``make hold-causes`` now gives each input interface's capture
+       registers at FF against that reference register, with its early and
+       late arrival. The gap is the reference's own early-to-late spread
+       (28.9 ps for clk in r12), not distance.
+     - the interface section of ``make hold-causes`` in r12 and r14
+   * - A tree change moves the insertion delay that integration balances
+       to, so every input with zero minimum delay needs more hold at the top.
+     - medium
+     - The mean clk and hclk arrivals are held within 5 ps of 1.1's at SS
+       and FF, or the new figures lead the integration notes' changes.
+     - the insertion delays in the r14 run record
+   * - The ID constant is checked by the testbench and the model, so any
+       other value in 1.2 fails the bench, the gate simulation and the
+       mutants' baseline.
+     - medium
+     - The revision field is ID[3:0] and reads 1 in 1.2. A metal-only
+       change updates RTL, testbench and model together in its patch.
+     - the registers run of the bench in r14
+   * - The kit has no MUX2, and its fractional-drive gates and HB delay
+       cells are barred.
+     - medium
+     - A multiplexer is an AO22 or an AOI22 with an inverter, a delay is a
+       buffer, and every spare gate is of x1 drive or more.
+     - the cluster table, held by ``make check-spares``
+   * - The bench holds the twelve runs that the sign-off command allows and
+       may not reach inside the design, and ``starved[18]`` held at 1 in the
+       starvation gate's enable changes no output.
+     - medium
+     - The tag survivor ``g_slot[5].tag_q[8]`` is caught by a case inside
+       the training run. The gate-enable survivor stays listed with its
+       reason.
+     - the mutants check in r14
+   * - A new control bit loaded from the fabric side and used in issue logic
+       crosses clocks, and a metal-only change cannot move a spare flop to
+       another clock.
+     - serious
+     - Partly taken. The registers are in the core domain, and a new bit is
+       loaded from the held write data after the synchronized request, as
+       the existing control bits are. Spare flops are now all on clk, never
+       on the fabric clock, and a fix inside the fabric domain is listed as
+       not served.
+     - ``make check-spares`` (every spare flop on a clk group tree)
+   * - The control bit's flop has no reset, so it stays unknown until the
+       first write and its unknown reaches an issue output.
+     - serious
+     - Taken. The cone gains the reset term (``rst_q`` AND the write
+       multiplexer), six gates in all, with the bit's reset value the one
+       that keeps today's behaviour.
+     - the cone table; the metal-only change's bench and unknown-output
+       check
+   * - The 75 ps cost counts one gate, but several fixes put two or three
+       gates in series (an AOI22 and an inverter on the wakeup-select loop
+       costs about 95 ps and leaves 61 ps of its 156 ps).
+     - medium
+     - Taken. The cost is given as 55 ps for the two nets plus 20 ps for
+       each gate level, with the slack that each served path set keeps.
+       The reach stays 25 um, since every served path keeps at least 40 ps.
+     - the fix cost in the specification; sign-off timing of the
+       metal-only change
+   * - The counter 7 cone assumes an adder input for a two-bit increment,
+       but synthesis may have built a plain incrementer for a one-bit event.
+     - medium
+     - Taken. The cones are counts from the RTL, and the metal-only change
+       derives its patch from the synthesized netlist and proves it with the
+       equivalence check. Counter 7's fix is given with its carry rewrite.
+     - the equivalence check of the metal-only change
+   * - Releases 1.1 and 1.2 read the same ID, though 1.2 is a new placement.
+     - medium
+     - Not taken. The testbench and the reference model check 0x47510001,
+       and the field counts metal revisions of one base. The release notes
+       and the integration notes tell the two bases apart.
+     - the registers run of the bench
+   * - The 24.9 um farthest distance was measured at global placement, with
+       0.1 um of margin, before legalization and repair move the registers.
+     - minor
+     - Taken. Clusters are placed for 22 um at global placement, and the
+       spare check judges 25 um on the final layout.
+     - ``make check-spares`` in r14

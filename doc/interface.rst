@@ -107,19 +107,19 @@ Port                 Dir    Width  Meaning
 Clocks, resets and scan (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====================  =====  =====  ==========================================
-Port                   Dir    Width  Meaning
-=====================  =====  =====  ==========================================
-``clk``                in     1      core clock, 900 MHz
-``rst_n``              in     1      core reset, synchronous, active low
-``hclk``               in     1      fabric clock, 400 MHz
-``hresetn``            in     1      fabric reset, synchronous, active low
+======================  =====  =====  ==========================================
+Port                    Dir    Width  Meaning
+======================  =====  =====  ==========================================
+``clk``                 in     1      core clock, 900 MHz
+``rst_n``               in     1      core reset, synchronous, active low
+``hclk``                in     1      fabric clock, 400 MHz
+``hresetn``             in     1      fabric reset, synchronous, active low
 ``scan_clk0`` to ``3``  in     1      shift clocks of scan groups 0 to 3
-``scan_en``            in     1      shift enable; selects the scan clocks
-``scan_in``            in     16     chain inputs
-``scan_out``           out    16     chain outputs; low in the RTL, driven by
-                                     the chains after scan insertion
-=====================  =====  =====  ==========================================
+``scan_en``             in     1      shift enable; selects the scan clocks
+``scan_in``             in     16     chain inputs
+``scan_out``            out    16     chain outputs; low in the RTL, driven by
+                                      the chains after scan insertion
+======================  =====  =====  ==========================================
 
 Registers
 ---------
@@ -131,7 +131,9 @@ take a written value.
 =======  ==================  ====  ===========  ===============================
 Offset   Name                Type  Reset        Contents
 =======  ==================  ====  ===========  ===============================
-0x000    ID                  RO    0x47510001   block identifier
+0x000    ID                  RO    0x47510001   [31:4] block identifier
+                                                0x4751000, [3:0] metal
+                                                revision
 0x004    CTRL                RW    0x0000000F   [0] crit_enable, [1]
                                                 starve_enable, [2]
                                                 predict_enable, [3]
@@ -155,6 +157,12 @@ Offset   Name                Type  Reset        Contents
 
 Any other offset, a size other than a word, an unaligned address and a write
 to ID or STATUS give ERROR. STATUS reads 0 while the walker runs and 1 after.
+
+The metal revision in ID[3:0] counts changes made in the metal layers alone
+on one placement. It reads 1 in releases 1.0 to 1.2. A change made in metal
+only moves one or more of its bits to the tie cell of the other value that
+stands beside each (specification, *Spare cells*), so software can tell the
+changed parts apart.
 
 Where requests meet
 -------------------

@@ -871,17 +871,22 @@ Fixes served
 ~~~~~~~~~~~~
 
 The spares are sized for the fixes below, each a cone taken from this RTL.
-The cell counts are counted by hand from the RTL, not synthesized.
+The cell counts are counted by hand from the RTL. A metal-only change derives
+its patch from the synthesized netlist and proves it with the equivalence
+check, so its own count can differ.
 
 ========================================  ==========================================  =========
 Fix                                       Cone                                        Spares
 ========================================  ==========================================  =========
-New enable bit in the control register    flop with its write multiplexer (AO22 and   1 flop, 5
-(bit 4, a chicken bit)                    inverter), the write decode term, the read  gates
-                                          multiplexer term, one gate where it acts
-Another event on counter 7 (flushes)      two-bit increment from two events (XOR2     4 gates
-                                          and NAND2 with an inverter), one term in
-                                          the counter's gate enable
+New enable bit in the control register    flop with its write multiplexer (AO22 and   1 flop, 6
+(bit 4, a chicken bit)                    inverter), its reset term, the write        gates
+                                          decode term, the read multiplexer term,
+                                          one gate where it acts
+Another event on counter 7 (flushes)      two-bit increment from two events (NAND2    5 gates
+                                          with an inverter), bit 0 of the sum         and the
+                                          (XOR2), the carry into bit 1 (AO22) onto    moved
+                                          which the incrementer's loads of bit 0      loads
+                                          move, one term in the gate enable
 One term of an issue control              one AOI22 or OAI22 with an inverter on the  1 to 3
 (``iss_valid`` of a port, a term of the   port's or the formula's output              gates
 ``rn_ready`` formula)
@@ -892,10 +897,13 @@ Hold fix after routing                    one to three buffers at the endpoint  
 Setup fix after routing                   a strong buffer that splits a long net      1 BUFx4f
 ========================================  ==========================================  =========
 
-Spares cannot serve a change that repeats in every entry, every matrix row or
-every select group (40 copies or more in one region), a new port, a new clock
-gate, or a change that needs more flops in one place than two or three
-clusters hold. These need a new placement.
+The control registers are in the core domain, and a new bit is loaded from
+the held write data after the synchronized request, as the existing bits
+are, so it crosses no clock of its own. Spares cannot serve a change that
+repeats in every entry, every matrix row or every select group (40 copies or
+more in one region), a new port, a new clock gate, a change inside the fabric
+clock domain, which has no spare flops, or a change that needs more flops in
+one place than two or three clusters hold. These need a new placement.
 
 Cluster
 ~~~~~~~
@@ -930,7 +938,7 @@ flop     SDFHx1_ASAP7_75t_R      2      one more state bit each
 A cluster takes 8.96 um of row, 2.42 um2, placed in two rows.
 
 Spare flops are scan flops like every other. Each joins the clock net of the
-nearest ungated register of its unit before the tree is built, so that the
+nearest ungated ``clk`` register of its unit before the tree is built, so that the
 tree balances it like any other flop of its group, and it is stitched into a
 chain by location. The scan balance may move it to another group's ungated
 clock net like any free flop. Only its D is tied. It carries no dont_touch,
@@ -944,15 +952,17 @@ named ``spare_UNIT_N_KIND_M``, where N is the cluster and M the copy.
 Placement
 ~~~~~~~~~
 
-A fix inserts a spare gate into a path: the driver runs a net to the cluster,
-and the spare drives a net back. At SS an x1 gate adds 6.4 ps per fF, about
-1.1 ps per um of M2 or M3 wire at 0.17 fF per um, and its own delay is about
-20 ps. With the cluster 25 um from the path at most, the fix costs about
-25 + 28 + 20 = 75 ps. The paths that spares serve have at least 155 ps of
-setup slack at SS in release 1.1 (the wakeup-select loop 155.8 ps, the port
-field to counter paths 168.3 ps, the gate enables 160.9 ps), so such a fix
-keeps at least half of it. Every register therefore lies within 25 um of a
-cluster, Manhattan distance.
+A fix inserts spare gates into a path: the driver runs a net to the
+cluster, and the last spare drives a net back. At SS an x1 gate adds 6.4 ps
+per fF, about 1.1 ps per um of M2 or M3 wire at 0.17 fF per um, and its own
+delay is about 20 ps. With the cluster 25 um from the path at most, the two
+nets cost about 55 ps and each gate level 20 ps, so a fix of one level costs
+75 ps, of two 95 ps and of three 115 ps. The paths that spares serve have at
+least 155 ps of setup slack at SS in release 1.1 (the wakeup-select loop
+155.8 ps, the port field to counter paths 168.3 ps, the gate enables
+160.9 ps), so a one-level fix keeps half of it and a three-level fix at
+least 40 ps. Every register therefore lies within 25 um of a cluster,
+Manhattan distance, on the final layout.
 
 The spare stage runs after global placement and before scan stitching and
 the tree (``make spares``), and makes spare gates and spare flops together.
@@ -962,8 +972,10 @@ logic covers about its cell area over the placement density (0.60), and each
 cluster covers a square 25 um on a side, so the count starts at that area
 over 625 um2, shared among the units by their logic. The centres are then
 chosen among each unit's registers, each time the register farthest from the
-clusters so far. While any register lies beyond 25 um, its unit gets one
-more cluster. Each cluster is then placed on the nearest free sites, clear of
+clusters so far. While any register lies beyond 22 um, its unit gets one
+more cluster. The 3 um below the reach are left for legalization and repair,
+which move the registers after this stage, and the spare check (``make
+check-spares``) judges 25 um on the final layout. Each cluster is then placed on the nearest free sites, clear of
 the taps and the macro halos.
 
 ==========  ========================================  ==========  ===========  ========
