@@ -165,10 +165,6 @@ set flow(group_spread)      20
 set flow(clock_gate_cells)  ICG*
 set flow(bank_clock_gate)   ICGx6p67DC_ASAP7_75t_SL
 
-# The clk port drives the group multiplexers through one more buffer, which holds the mean
-# clk arrival at the registers to the insertion delay that integration balances to.
-set flow(clock_root_delay)  BUFx12f_ASAP7_75t_SL
-
 # Bank clocks lead the ungated group 0 flops by 8 ps at SS, so that the bank view's 50 ps
 # input hold needs fewer buffers; the bar on the spread is 20 ps. A bank gate's buffer joins
 # tree nets whose driver lies within 110 um of the bank clock pin.

@@ -193,12 +193,6 @@ foreach pair $bank_gates {
 puts [format "flow: ungated group 0 flops at %.1f ps with the bank gates joined" [dict get [group_means] 0,ungated]]
 unset_case_analysis [get_ports scan_en]
 read_built_constraints $::env(FLOW_SDC)
-
-# Delay the clk root
-# One buffer between the clk port and the tree keeps the mean arrival at the registers
-# where the integration notes give it.
-set root_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
-insert_buffer -buffer_cell $flow(clock_root_delay) -load_pins $root_loads -buffer_name clock_root_delay -net_name clock_root_delay
 detailed_placement
 
 # Time with the built tree
