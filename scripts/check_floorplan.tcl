@@ -25,8 +25,20 @@ set file [open $::env(FLOORPLAN_REPORT)]
 set start [dict create {*}[regsub -all {\n} [read $file] " "]]
 close $file
 set starting [dict get $start utilization]
+
+# Count spare cells in the start
+# Spare cells are made after global placement, yet they belong to the starting netlist as
+# the scan flops do, so their area joins the floorplan's figure.
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set starting [expr {$starting + $spare_area / $core_area}]
 result starting_utilization [expr {abs($starting - $flow(utilization)) <= $flow(check_utilization)}] \
-  [format "%.2f%% of the core after scan replacement" [expr {100 * $starting}]]
+  [format "%.2f%% of the core after scan replacement, with %.1f um2 of spare cells" [expr {100 * $starting}] $spare_area]
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
