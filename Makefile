@@ -195,6 +195,7 @@ include flow/bumps.mk
 include scripts/reports.mk
 include scripts/activity.mk
 include scripts/density.mk
+include scripts/frozen.mk
 
 # Continuous integration
 # The bench with its coverage and mutants, the flow through placement with its checks and
@@ -213,10 +214,11 @@ ci:
 
 # Sign off
 # Rebuilds every stage to GDS and the hand-off views, which the sign-off command
-# compares with the committed ones, runs the command, then the project's own
-# checks on the final layout, and last the reports that read the command's
-# parasitics and drop results.
-signoff: final bumps
+# compares with the committed ones, and release 1.1's floorplan, to which it holds
+# the pins and outline. Then it runs the command, the project's own checks on the
+# final layout, and last the reports that read the command's parasitics and drop
+# results.
+signoff: final bumps frozen-start
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks clock-spread SPREAD_DB=$(FINAL)/$(TOP).odb SCAN_NETLIST=$(FINAL)/$(TOP).v \

@@ -8,6 +8,15 @@ synth = "build/flow/synth/galatia_iq.v"
 def = "build/flow/final/galatia_iq.def"
 gds = "build/flow/final/galatia_iq.gds"
 
+# Pins and outline of release 1.1
+# Chip integration holds release 1.1's abstract, so its pins, their order on each edge,
+# and the die and core must not change. The start is that release's floorplan, which
+# make frozen-start rebuilds from its commit. It is read as DEF because the sign-off
+# command refuses the router's database (schema 0.139 against its 0.129).
+[frozen]
+start = "build/frozen/galatia_iq.def"
+keep = ["pins", "pin_order", "outline"]
+
 # Modes
 [[mode]]
 name = "func"

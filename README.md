@@ -114,6 +114,7 @@ check, and the early sign-off of the placed design. Other targets:
 | `make handoff` | GDS, abstract LEF, Liberty for func and shift at SS and FF, SPEF, netlist, scan definition and SDCs in `build/handoff/`, each read back |
 | `make handoff-reports` | drop results and maps of both modes, and the models compared with flat timing, after the sign-off command |
 | `make release` | the sign-off command at its release bars on the build that `make signoff` left |
+| `make frozen-start` | release 1.1's floorplan, built from 238ab63 in `build/frozen/`, to which the sign-off command holds the pins and outline |
 | `make views` | copies the abstract and the four models into `views/`, the released views |
 | `make checks` | the project's own checks: scan shift, unknown outputs after reset, SLVT share, shift IR |
 | `make clock-spread` | the own check of the group trees, gated branches and bank clock pins at SS and FF |
