@@ -12,9 +12,11 @@ SLVT_DESIGN   ?= $(BUILD)/place/$(TOP).def
 IR_DB         ?= $(BUILD)/place/$(TOP).odb
 SHIFT_SDC     ?= constraints/shift.sdc
 LIMITS        ?= signoff/$(TOP).limits.toml
+SPARES_DB     ?= $(FINAL)/$(TOP).odb
+SPARES_SPEC   ?= doc/specification.rst
 NEGATIVE_DIR   = $(CHECKS_DIR)/negative
 
-CHECKS := check-scan-shift check-reset-x check-slvt check-ir-shift
+CHECKS := check-scan-shift check-reset-x check-slvt check-ir-shift check-spares
 .PHONY: checks check-negative late-branch $(CHECKS)
 
 checks: $(CHECKS)
@@ -51,6 +53,21 @@ check-ir-shift:
 	  grep -h '^ir_shift:\|^PASS\|^FAIL' $$log 2>/dev/null; \
 	  if ! grep -q '^PASS\|^FAIL' $$log 2>/dev/null; then \
 	    echo "FAIL ir_shift (the session ended with status $$status and no verdict)"; status=1; fi; \
+	  exit $$status
+
+# Check spare cells against the specification
+# The session prints its own verdict. One that ends with an error or without a verdict fails.
+check-spares: THREADS = $(CHECK_THREADS)
+check-spares: export IN_DB = $(SPARES_DB)
+check-spares: export SPEC = $(SPARES_SPEC)
+check-spares:
+	@echo "check: spare cells on $(SPARES_DB)"
+	@mkdir -p $(CHECKS_DIR)/spares
+	@log=$(CHECKS_DIR)/spares/check_spares.log; rm -f $$log; \
+	  timeout $(CHECK_TIMEOUT) sh -c '$(call layout,scripts/check_spares.tcl,$(CHECKS_DIR)/spares)'; status=$$?; \
+	  grep -h '^spares:\|^PASS\|^FAIL' $$log 2>/dev/null; \
+	  if ! grep -q '^PASS\|^FAIL' $$log 2>/dev/null; then \
+	    echo "FAIL check_spares: the session ended with status $$status and no verdict"; status=1; fi; \
 	  exit $$status
 
 # Fail on bad inputs

@@ -116,7 +116,8 @@ check, and the early sign-off of the placed design. Other targets:
 | `make release` | the sign-off command at its release bars on the build that `make signoff` left |
 | `make frozen-start` | release 1.1's floorplan, built from 238ab63 in `build/frozen/`, to which the sign-off command holds the pins and outline |
 | `make views` | copies the abstract and the four models into `views/`, the released views |
-| `make checks` | the project's own checks: scan shift, unknown outputs after reset, SLVT share, shift IR |
+| `make checks` | the project's own checks: scan shift, unknown outputs after reset, SLVT share, shift IR, spare cells |
+| `make check-spares` | the spare clusters, tie nets, spare flops, revision field and reach of the final layout against the specification's tables |
 | `make clock-spread` | the own check of the group trees, gated branches and bank clock pins at SS and FF |
 | `make check-negative`, `make handoff-negative` | each own check and view check on a bad input, where it must fail |
 | `make cell-growth` | cells by stage and kind, and the shift hold buffers against functional setup |
