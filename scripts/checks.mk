@@ -17,7 +17,7 @@ SPARES_SPEC   ?= doc/specification.rst
 NEGATIVE_DIR   = $(CHECKS_DIR)/negative
 
 CHECKS := check-scan-shift check-reset-x check-slvt check-ir-shift check-spares
-.PHONY: checks check-negative late-branch $(CHECKS)
+.PHONY: checks check-negative late-branch spare-loaded $(CHECKS)
 
 checks: $(CHECKS)
 
@@ -90,6 +90,8 @@ check-negative:
 	$(call expect_failure,check-ir-shift,SHIFT_SDC=$(NEGATIVE_DIR)/shift_overclock.sdc)
 	$(MAKE) --no-print-directory late-branch LATE_IN=$(SPREAD_DB) LATE_OUT=$(NEGATIVE_DIR)/late_branch.odb
 	$(call expect_failure,clock-spread,SPREAD_DB=$(NEGATIVE_DIR)/late_branch.odb)
+	$(MAKE) --no-print-directory spare-loaded LOADED_IN=$(SPARES_DB) LOADED_OUT=$(NEGATIVE_DIR)/spare_loaded.odb
+	$(call expect_failure,check-spares,SPARES_DB=$(NEGATIVE_DIR)/spare_loaded.odb)
 
 # Delay one gated branch
 LATE_IN  ?= $(FINAL)/$(TOP).odb
@@ -98,3 +100,12 @@ late-branch:
 	@mkdir -p $(dir $(LATE_OUT)) $(NEGATIVE_DIR)
 	IN_DB=$(LATE_IN) OUT_DB=$(LATE_OUT).new $(call layout,tests/cases/late_branch.tcl,$(NEGATIVE_DIR))
 	@mv $(LATE_OUT).new $(LATE_OUT)
+
+# Load one spare gate
+LOADED_IN  ?= $(FINAL)/$(TOP).odb
+LOADED_OUT ?= $(NEGATIVE_DIR)/spare_loaded.odb
+spare-loaded:
+	@mkdir -p $(dir $(LOADED_OUT)) $(NEGATIVE_DIR)
+	IN_DB=$(LOADED_IN) OUT_DB=$(LOADED_OUT).new $(call layout,tests/cases/spare_loaded.tcl,$(NEGATIVE_DIR))
+	@grep -h '^spare_loaded:' $(NEGATIVE_DIR)/spare_loaded.log
+	@mv $(LOADED_OUT).new $(LOADED_OUT)

@@ -125,3 +125,11 @@ command = "make clock-spread SPREAD_DB=build/flow/final/galatia_iq.odb"
 says = "FAIL clock_spread"
 needs = ["build/flow/final/galatia_iq.odb"]
 release = true
+
+[[fault]]
+name = "spare_loaded"
+build = "make spare-loaded LOADED_IN=build/flow/final/galatia_iq.odb LOADED_OUT=build/flow/final/galatia_iq.odb"
+command = "make check-spares SPARES_DB=build/flow/final/galatia_iq.odb"
+says = "FAIL check_spares"
+needs = ["build/flow/final/galatia_iq.odb"]
+release = true
