@@ -3,7 +3,7 @@
 REPORTS_DIR    ?= build/reports
 SPEF           ?= build/signoff/$(TOP)/parasitics/SS.spef
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
-GROWTH_STAGES  := replace global scan place cts route final
+GROWTH_STAGES  := replace global spares scan place cts route final
 GROWTH_MACRO    = $(shell echo 'source $(FLOW_CONFIG); puts $$flow(macro)' | tclsh)
 GROWTH_DIR      = $(REPORTS_DIR)/growth
 
