@@ -54,7 +54,8 @@ proc scan_element {pin} {
 
 # Find group of each clocked cell
 # Each scan clock port reaches its group tree through the clock multiplexer. The walk stops at
-# every clocked cell, so that it never leaves the tree through a bank's read data.
+# every clocked cell, so that it never leaves the tree through a bank's read data, but goes on
+# through a clock gate to the registers behind it.
 set group_of [dict create]
 foreach group {0 1 2 3} {
   set queue [list [get_nets scan_clk$group]]
@@ -74,7 +75,7 @@ foreach group {0 1 2 3} {
       }
       set clocked [concat [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"] \
         [get_pins -quiet -of_objects $cell -filter "lib_pin_name == clk"]]
-      if {[llength $clocked]} {
+      if {[llength $clocked] && ![string match $flow(clock_gate_cells) [get_property $cell ref_name]]} {
         continue
       }
       set next [output_net $cell]
