@@ -982,20 +982,20 @@ the taps and the macro halos.
 Unit        Modules                                   Logic, um2  First count  Clusters
 ==========  ========================================  ==========  ===========  ========
 entries     ``iq_entries``                            3,215       9            14
-matrices    ``iq_wakeup_matrix``, ``iq_age_matrix``   2,482       7            9
+matrices    ``iq_wakeup_matrix``, ``iq_age_matrix``   2,482       7            10
 select      ``iq_select``, ``iq_issue``               239         1            1
 dispatch    ``iq_dispatch``                           115         1            5
-predictor   ``iq_predictor``, beside the banks        1,198       3            12
+predictor   ``iq_predictor``, beside the banks        1,198       3            15
 registers   ``iq_registers``, ``iq_ahb_slave``        435         1            4
-total                                                 7,685       22           45
+total                                                 7,685       22           49
 ==========  ========================================  ==========  ===========  ========
 
 Dispatch and the predictor get more clusters than their logic, because their
-registers spread along the north edge under the banks. The farthest register
-lies 24.9 um from its nearest cluster. The 45 clusters take 855 cells and
-109 um2, 1.2% of the standard-cell area. At the typical corner they leak
-about 0.25 uW (the strong buffers most of it), and the 90 spare flops on
-ungated clocks take about 0.15 mW of clock power, 0.5% of the block's.
+registers spread along the north edge under the banks. At global placement
+the farthest register lies 21.8 um from its nearest cluster. The 49 clusters
+take 931 cells and 118.6 um2, 1.3% of the standard-cell area. At the typical corner they leak
+about 0.27 uW (the strong buffers most of it), and the 98 spare flops on
+ungated clocks take about 0.16 mW of clock power, 0.5% of the block's.
 
 Revision field
 ~~~~~~~~~~~~~~

@@ -19,7 +19,7 @@ CLASSES = [
     ("spares", "spare cells and revision partners (spare_)", "name", r"^spare_", True),
     ("ties", "tie cells", "master", r"^TIE(HI|LO)", True),
     ("lockups", "scan lockup latches", "name", r"^scan_lockup_", True),
-    ("clock", "clock tree buffers", "name", r"^((clkbuf|clkinv|clkload)_|clock_root_delay\d*$)", True),
+    ("clock", "clock tree buffers", "name", r"^(clkbuf|clkinv|clkload)_", True),
     ("bank_clock", "bank clock buffers", "name", r"^bank_clock_buffer_\d+$", True),
     ("setup", "setup repair (rebuffer, split, remap, clone)", "name", r"^(rebuffer|split|remap|clone)\d+$", True),
     ("hold", "hold repair (hold)", "name", r"^hold\d+$", True),
