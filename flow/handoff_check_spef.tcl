@@ -14,7 +14,8 @@ link_design $top
 puts "handoff check: [file tail $::env(NETLIST)] linked, [llength [get_cells *]] cells, [llength [get_nets *]] nets"
 
 # Count annotated drivers
-# A driver whose net has no load has no wire to extract, so it may stay unannotated.
+# A driver whose net has no load has no wire to extract, so it may stay unannotated, and so
+# may an output on no net at all, as a spare gate's is.
 if {[catch {read_spef $spef} message]} {
   puts "FAIL handoff parasitics: [file tail $spef] does not read: $message"
   exit 1
@@ -35,7 +36,11 @@ foreach line [split $text \n] {
     } else {
       set net [get_nets -quiet $name]
     }
-    if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+    set terminals 0
+    if {[llength $net] == 1 && $net ne "NULL"} {
+      set terminals [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+    }
+    if {$terminals <= 1} {
       lappend dangling $name
     } else {
       lappend missing $name
@@ -55,7 +60,7 @@ if {$listed != $counted} {
   exit 1
 }
 if {[llength $dangling]} {
-  puts "handoff check: [llength $dangling] drivers without a load and without parasitics: [join $dangling {, }]"
+  puts "handoff check: [llength $dangling] drivers without a load and without parasitics, first [join [lrange $dangling 0 19] {, }]"
 }
 if {[llength $missing]} {
   puts $text
