@@ -23,6 +23,7 @@ UNITS = [
     ("issue", "issue", (245, 90, 190)),
     ("predictor", "predictor", (0, 185, 195)),
     ("registers", "registers and AHB", (150, 105, 40)),
+    ("spare", "spare cells", (255, 225, 0)),
     ("scan", "scan and clocks", (20, 20, 20)),
     ("other", "other: taps, port buffers", (175, 175, 175)),
 ]
@@ -242,7 +243,12 @@ def attribute(instances, ports, masters):
         if cell is None:
             fail(f"master {master} of {name} is not in the LEF files")
         is_sequential = cell["block"] or "CLK" in cell["pins"]
-        if is_sequential:
+        if name.startswith("spare_"):
+            if is_sequential:
+                sequential[name] = "spare"
+            else:
+                fixed[name] = "spare"
+        elif is_sequential:
             if name.startswith("scan_lockup"):
                 sequential[name] = "scan"
             else:
