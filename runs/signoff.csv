@@ -1,16 +1,16 @@
 name,figure,value
 galatia_iq,bench_dispatch_per_cycle,4
 galatia_iq,bench_issue_per_cycle,6
-galatia_iq,cell_area_um2,8923.59
+galatia_iq,cell_area_um2,8899.43
 galatia_iq,core_area_um2,29924.6
 galatia_iq,die_area_um2,31470.5
-galatia_iq,excepted_endpoints,708
+galatia_iq,excepted_endpoints,716
 galatia_iq,exceptions,9
-galatia_iq,hold_slack_ns,0.011437
+galatia_iq,hold_slack_ns,0.010145
 galatia_iq,max_delays_ns,3.611
 galatia_iq,period_ns,1.111
-galatia_iq,power_mw,30.0977
-galatia_iq,setup_slack_ns,0.072412
-galatia_iq,synth_cells,56465
-galatia_iq,timed_endpoints,30530
-galatia_iq,wire_length_um,617747
+galatia_iq,power_mw,29.9095
+galatia_iq,setup_slack_ns,0.049777
+galatia_iq,synth_cells,55668
+galatia_iq,timed_endpoints,30726
+galatia_iq,wire_length_um,631629
