@@ -705,6 +705,15 @@ because no data is launched or captured there. The bar is a check of the tree
 builder, not a timing margin: the sign-off timing judges every path with its
 own extracted clock arrivals.
 
+Release 1.2 aims at 15 ps for the same figures at SS and FF, so that a later
+metal-only change, whose new nets run beside the clock leaves, keeps 5 ps of
+the bar. In run r14 every gated branch lies within 11.3 ps of its group's
+ungated flops and the bank clock pins between 9.8 ps ahead and 0.5 ps after
+those of group 0 at SS, but the group means lie 18.3 ps apart at SS (9.6 ps at
+FF), group 1 the latest. That gap misses the aim. It was 3.2 ps on the
+placement estimate the tree is built on, and the run record gives the
+attempts that did not close it.
+
 Power budget
 ~~~~~~~~~~~~
 
@@ -742,10 +751,10 @@ Release 1.0 took 43.53 mW on the workload, so the expected power is about
 32.4 mW against the release's target of 38.0 mW. The flops alone give 4.4 mW,
 which would leave 39.1 mW. The banks give 6.7 mW, a saving that exists in the
 bank view's power model and rests on it. The signed-off layout of release 1.1
-takes 30.10 mW on the same workload (run r12): the banks 6.81 mW less than in
+took 30.10 mW on the same workload (run r12): the banks 6.81 mW less than in
 release 1.0, the sequential cells 4.50 mW less, the clock network 0.93 mW less
 and the combinational logic 1.20 mW less, the last from the multiplexers taken
-out.
+out. Release 1.2, with its spare cells, takes 29.91 mW (run r14).
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -764,10 +773,10 @@ fabric request enable comes from ports with 1,250 ps of input delay in the
 2,500 ps ``hclk`` period, which leaves 2,500 - 35 - 1,250 - 80 (clock advance)
 - 77 (gate setup) - 60 (5% derate of the path) = about 1,000 ps for a
 three-input AND. The sign-off timing checks every gate's enable at SS and FF in
-both modes. In release 1.1 (run r12, ``make path-summary``) the worst enable
-has 160.9 ps of setup slack at SS in func: a dependence row's gate, reached
-from an entry's valid flag through the fire column. The bank gate enables
-have at least 294.9 ps.
+both modes. In release 1.2 (run r14, ``make path-summary``) the worst enable
+has 141.6 ps of setup slack at SS in func (160.9 ps in release 1.1): a
+dependence row's gate, reached from an entry's valid flag. The bank gate
+enables have at least 287.5 ps.
 
 Floorplan
 ---------
@@ -780,7 +789,11 @@ the die is 217.458 x 144.720 um (31,470 um2) and the core 213.138 x 140.400 um
 inside a 2.16 um margin.
 
 The outline is frozen. Release 1.1 changed the RTL for clock gating inside
-the same outline. A later change to a released design needs a reason from a
+the same outline. Release 1.2 added the metal revision field, and its
+synthesized netlist came out 113 um2 smaller than release 1.1's, so the
+floorplan alone reads 45.15% in the frozen outline. The spare cells, made
+after global placement, belong to the starting netlist as the scan flops do,
+and with their 118.8 um2 the starting utilization is 45.55% (run r14). A later change to a released design needs a reason from a
 report, a review or a failing test.
 
 The eight macros (16.72 x 42 um each, with their 139 signal pins on M4 along
@@ -957,12 +970,15 @@ cluster, and the last spare drives a net back. At SS an x1 gate adds 6.4 ps
 per fF, about 1.1 ps per um of M2 or M3 wire at 0.17 fF per um, and its own
 delay is about 20 ps. With the cluster 25 um from the path at most, the two
 nets cost about 55 ps and each gate level 20 ps, so a fix of one level costs
-75 ps, of two 95 ps and of three 115 ps. The paths that spares serve have at
-least 155 ps of setup slack at SS in release 1.1 (the wakeup-select loop
-155.8 ps, the port field to counter paths 168.3 ps, the gate enables
-160.9 ps), so a one-level fix keeps half of it and a three-level fix at
-least 40 ps. Every register therefore lies within 25 um of a cluster,
-Manhattan distance, on the final layout.
+75 ps, of two 95 ps and of three 115 ps. In release 1.2 (run r14, ``make
+path-summary``) the wakeup-select loop has 120.4 ps of setup slack at SS,
+the port field to counter paths 180.6 ps, the clock gate enables 141.6 ps and
+the paths out of the banks 137.2 ps, so a fix of up to two levels keeps at
+least 25 ps on each of them. The worst path of the block (49.8 ps) runs along
+a counter's carry chain, which a change to the increment enters at its start
+and does not lengthen. A fix is timed again by the metal-only change's own
+sign-off. Every register therefore lies within 25 um of a cluster, Manhattan
+distance, on the final layout.
 
 The spare stage runs after global placement and before scan stitching and
 the tree (``make spares``), and makes spare gates and spare flops together.
@@ -992,7 +1008,8 @@ total                                                 7,685       22           4
 
 Dispatch and the predictor get more clusters than their logic, because their
 registers spread along the north edge under the banks. At global placement
-the farthest register lies 21.8 um from its nearest cluster. The 49 clusters
+the farthest register lies 21.8 um from its nearest cluster, and on the
+final layout of run r14 21.6 um (``make check-spares``). The 49 clusters
 take 931 cells and 118.6 um2, 1.3% of the standard-cell area. At the typical corner they leak
 about 0.27 uW (the strong buffers most of it), and the 98 spare flops on
 ungated clocks take about 0.16 mW of clock power, 0.5% of the block's.
