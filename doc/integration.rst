@@ -8,14 +8,37 @@ staggered-clock scan in four groups and 16 chains. The behaviour behind the
 ports is in the *Galatia-IQ specification* and the *Galatia-IQ interface
 reference*. These notes give what you need to place the block in the core.
 
-Release 1.1 gates the clocks of idle registers and of the banks. It is
-signed off: run r12, a whole rebuild of commit 238ab63 from a clean checkout,
-gave SIGNOFF PASS with the project's own checks passing on the same layout,
-and the release run r13 caught every planted fault. The views in ``views/``
-and in ``build/handoff/`` are those of r12. Release 1.0 (run r06, commit
-19399d8) has the same outline, pins, grid and ports. Figures tagged (r12) are
-release 1.1's. Figures tagged (r06) are release 1.0's and stand where the
-outline, pins, grid and bumps are unchanged.
+Release 1.2 adds spare cells and a metal revision field to release 1.1's
+block, for later fixes made in the metal layers alone, and keeps its pins and
+outline. It is signed off: run r14, a whole rebuild of commit 525b3a5 from a
+clean checkout, gave SIGNOFF PASS with the project's own checks passing on
+the same layout, and the release run r15 caught every planted fault. The
+views in ``views/`` and in ``build/handoff/`` are those of r14. Figures
+tagged (r14) are release 1.2's, (r12) release 1.1's and (r06) release 1.0's,
+which stand where the outline, pins, grid and bumps are unchanged.
+
+Changes in release 1.2
+----------------------
+
+* The mean arrivals that you balance your tree to moved by at most 4.8 ps:
+  ``clk`` 264.7 ps at SS and 172.2 ps at FF (263.7 and 171.9 in release
+  1.1), ``hclk`` 160.6 and 100.6 ps (155.8 and 96.7). The table under
+  *Clocks* gives every clock.
+* Pins and outline are release 1.1's. The sign-off command's frozen check
+  holds every pin shape and the pin order of each edge to the floorplan of
+  release 1.1 (r14), so the abstract's pins and obstructions are unchanged.
+* ID[3:0] is a metal revision, which reads 1, so ID still reads 0x47510001.
+  A metal-only change can move any bit to a spare tie cell of the other
+  value beside it (*Galatia-IQ interface reference*, section *Registers*).
+* 49 spare clusters of 19 cells (935 cells with the revision partners,
+  118.8 um2) lie over the logic, each with tie cells of its own, gates with
+  unloaded outputs and two spare scan flops on ``clk``. The scan chains are
+  450 or 451 flops long and hold the 98 spare flops.
+* Power at the workload is 29.91 mW (30.10 in release 1.1), the worst
+  static drop 1.279% (1.420%), the worst functional setup slack +49.8 ps at SS
+  (+72.4) and the worst hold slack +10.1 ps at FF (+11.4).
+* The timing models and the netlist, SPEF and GDS are rebuilt from the new
+  layout.
 
 Outline and pins
 ----------------
@@ -28,7 +51,7 @@ edge between y = 100.464 and 142.464 um (r06).
 .. figure:: ../runs/layout.png
    :width: 100%
 
-   The routed block with its pins by side (r12).
+   The routed block with its pins by side, spare cells in yellow (r14).
 
 Every signal pin is a 0.024 x 0.084 um rectangle on the die edge, on M5 on
 the north and south sides and on M4 on the east and west sides. The pins of a
@@ -141,11 +164,11 @@ as 2.4% at the workload's power because static drop scales with current.
 =======  =====================================  ===========================
 Mode     Assumed                                Worst static drop
 =======  =====================================  ===========================
-func     30.1 mW, the activity of the           1.420% (9.94 mV) on the
-         sustained workload at the typical      worst rail (r12)
+func     29.9 mW, the activity of the           1.279% (8.95 mV) on the
+         sustained workload at the typical      worst rail (r14)
          corner, 15 source points per rail
-shift    every scan flop toggling in            VDD 0.220%, VSS 0.211%
-         half the cycles of its group clock,    (r12)
+shift    every scan flop toggling in            VDD 0.215%, VSS 0.196%
+         half the cycles of its group clock,    (r14)
          offsets in 25 um steps
 =======  =====================================  ===========================
 
@@ -191,21 +214,21 @@ measured from the clock pin.
 =============  ========  ========  ========
 Clock          SS (ps)   TT (ps)   FF (ps)
 =============  ========  ========  ========
-``clk``        263.7     203.8     171.9
-``hclk``       155.8     117.3     96.7
-``scan_clk0``  221.3     171.3     144.5
-``scan_clk1``  252.8     195.1     164.5
-``scan_clk2``  218.6     169.9     144.6
-``scan_clk3``  223.4     171.6     143.8
+``clk``        264.7     204.3     172.2
+``hclk``       160.6     121.5     100.6
+``scan_clk0``  224.6     174.0     147.2
+``scan_clk1``  236.1     181.6     153.0
+``scan_clk2``  242.6     187.9     159.0
+``scan_clk3``  223.9     172.2     144.7
 =============  ========  ========  ========
 
-The arrivals are release 1.1's (r12), about 36 ps longer at SS than release
-1.0's, since the gated flops lie behind their gates. The skew over the port
-registers is 19.4 ps at SS and the worst clock slew 36.2 ps at TT (r12). The
-four group means lie 13.4 ps apart at SS and 8.4 ps at FF, every gated branch
-lies within 16.0 ps of its group's ungated flops, and the bank clock pins lie
-between 9.2 ps ahead of and 0.1 ps after the ungated group 0 flops at SS
-(r12), all within the specification's 20 ps.
+The arrivals are release 1.2's (r14), within 5 ps of release 1.1's for
+``clk`` and ``hclk``. The skew over the port registers is 23.2 ps at SS and
+the worst clock slew 43.7 ps at TT (r14). The four group means lie 18.3 ps
+apart at SS and 9.6 ps at FF, every gated branch lies within 11.3 ps of its
+group's ungated flops, and the bank clock pins lie between 9.8 ps ahead of
+and 0.5 ps after the ungated group 0 flops at SS (r14), all within the
+specification's 20 ps.
 
 Resets
 ------
@@ -246,7 +269,7 @@ Port budgets
 A budget is the part of the clock period outside the block, measured from the
 mean clock arrival at the block's registers, so the block's insertion delay
 is not charged to it. At SS, for example, rename inputs must be valid at the
-pins 263.7 + 440 = 703.7 ps after the ``clk`` edge at the clock pin (r12).
+pins 264.7 + 440 = 704.7 ps after the ``clk`` edge at the clock pin (r14).
 Issue outputs are valid by 1,111 - 35 - 500 = 576 ps after the arrival at the
 registers.
 
@@ -272,16 +295,16 @@ a ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF. In functional
 mode a scan end counts from its own clock, that of the flop it reaches
 (``clk``, or ``hclk`` in the fabric domain). ``scan_en`` is held in each mode
 and has no budget. On the routed block the worst functional setup slack is
-+72.4 ps at SS and the worst hold slack +11.4 ps at FF (r12). In shift the
-worst setup slack is +1,452.9 ps at SS and the worst hold slack +11.4 ps at
-FF (r12).
++49.8 ps at SS and the worst hold slack +10.1 ps at FF (r14). In shift the
+worst setup slack is +1,430.7 ps at SS and the worst hold slack +10.1 ps at
+FF (r14).
 
 Scan
 ----
 
-The 7,114 flops are in 16 chains in four groups, each group on its own scan
+The 7,212 flops, 98 of them spare flops, are in 16 chains in four groups, each group on its own scan
 clock. Chains run group by group in edge order (0, 1, 2, 3) and are cut at
-equal lengths, 444 or 445 flops (r06). Group 0 holds the predictor and every
+equal lengths, 450 or 451 flops (r14). Group 0 holds the predictor and every
 flop that reaches an SRAM pin, group 1 dispatch and the entry fields, group 2
 the dependence matrix, and group 3 the age matrix, select, issue, the
 registers and the fabric domain. Flops are moved between neighbouring groups
@@ -291,13 +314,13 @@ unit's group.
 =====  =====  ===================  ====================  ===============
 Group  Flops  ``scan_in`` bits     ``scan_out`` bits     Lockup latch
 =====  =====  ===================  ====================  ===============
-0      1,761  0 to 3               0 to 2                chain 3, 0 to 1
+0      1,794  0 to 3               0 to 2                chain 3, 0 to 1
 1      1,831  4 to 8               3 to 7                chain 8, 1 to 2
-2      1,761  9 to 12              8 to 11               chain 12, 2 to 3
-3      1,761  13 to 15             12 to 15              none
+2      1,793  9 to 12              8 to 11               chain 12, 2 to 3
+3      1,794  13 to 15             12 to 15              none
 =====  =====  ===================  ====================  ===============
 
-Flop counts are (r06). Chains 3, 8 and 12 cross from one group to the next
+Flop counts are (r14). Chains 3, 8 and 12 cross from one group to the next
 through a ``DLLx1`` lockup latch clocked by the launching group's clock. That
 clock is still high when the next group's edge comes 2.5 ns later, so the
 latch still holds the previous bit when the next group captures. No chain
@@ -318,19 +341,19 @@ Power
 -----
 
 At the testbench's sustained workload, which offers four micro-ops every
-cycle, the block takes 30.1 mW in release 1.1 (r12), against 43.5 mW in
-release 1.0 (r06).
+cycle, the block takes 29.9 mW in release 1.2 (r14), against 30.1 mW in
+release 1.1 (r12) and 43.5 mW in release 1.0 (r06).
 
-======================  ===========  ===========
-Part                    1.0 (mW)     1.1 (mW)
-======================  ===========  ===========
-SRAM banks              20.62        13.81
-Combinational logic     9.94         8.74
-Sequential cells        9.01         4.51
-Clock network           3.97         3.04
-Total                   43.53        30.10
-of which leakage        1.25         1.17
-======================  ===========  ===========
+======================  ===========  ===========  ===========
+Part                    1.0 (mW)     1.1 (mW)     1.2 (mW)
+======================  ===========  ===========  ===========
+SRAM banks              20.62        13.81        13.81
+Combinational logic     9.94         8.74         8.49
+Sequential cells        9.01         4.51         4.55
+Clock network           3.97         3.04         3.07
+Total                   43.53        30.10        29.91
+of which leakage        1.25         1.17         1.13
+======================  ===========  ===========  ===========
 
 The power was computed at the typical corner in functional mode, with the
 activity of a 3,426 ns run of the testbench's workload that annotated every
@@ -399,15 +422,15 @@ because that can hide a violation in the chip, and pessimistic by at most
 20 ps or 5%, inside the 35 ps setup uncertainty. The flat timer passes no
 clock edge through a clock gate whose test enable is held at 1, so the flat
 reference holds the gates' test enables at 0, which keeps the clock path
-through each gate. All four models are within the tolerance (r12):
+through each gate. All four models are within the tolerance (r14):
 
 ==========  ========  ===================  ======================================
 Model       Checks    Worst optimistic     Worst pessimistic
 ==========  ========  ===================  ======================================
-func, SS    1,674     0.4 ps (setup)       18.7 ps (minimum output delay)
-func, FF    1,674     0.1 ps (setup)       10.2 ps (minimum output delay)
-shift, SS   2,160     0.3 ps (setup)       18.8 ps (minimum output delay)
-shift, FF   2,160     0.1 ps (setup)       10.2 ps (minimum output delay)
+func, SS    1,674     0.3 ps (setup)       14.3 ps (minimum output delay)
+func, FF    1,674     0.2 ps (setup)       6.8 ps (minimum output delay)
+shift, SS   2,160     0.3 ps (setup)       14.4 ps (minimum output delay)
+shift, FF   2,160     0.2 ps (setup)       7.5 ps (minimum output delay)
 ==========  ========  ===================  ======================================
 
 The models' clock-to-output arcs carry no on-chip variation derate, so apply
@@ -432,13 +455,13 @@ What was not checked
   LEF pins, and the SRAM timing and power rest on one typical view.
 * LVS traced the metal and vias to the cells' pins and extracted no device,
   because the kit has no LVS deck. The kit has no antenna rules.
-* The DRC deck ran on 66 of the die's 330 windows, and 60,416 markers in 11
-  rules that stock blocks also break were not judged (r12).
+* The DRC deck ran on 66 of the die's 330 windows, and 62,745 markers of
+  rules that stock blocks also break were not judged (r14).
 * Power and IR drop were computed at the typical corner, and IR drop is
   static only. No dynamic drop and no electromigration analysis was run.
 * The slow and fast corners use the same extracted parasitics.
 * Equivalence was proved with ``scan_en`` low only, without ``scan_out``. One
-  compare point (``rn_ready``) rests on 20,000 random cycles (r12).
+  compare point (``rn_ready``) rests on 20,000 random cycles (r14).
 * Clock domain crossings were searched in functional mode only.
 * Scan shift and capture were simulated on the final netlist without cell
   delays. No test patterns were generated and no fault coverage is known.
