@@ -77,9 +77,22 @@ Run r15
 -------
 
 ``make release`` on r14's build at commit 5852c4d, which adds only r14's
-record, bump comments, pictures and reports.
+record, bump comments, pictures and reports. It took 38 minutes:
 
-RELEASE_RESULT
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      5 of 5 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  faults       6 of 6 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS galatia_iq: 32 passed; not applicable: antenna, levels
+
+Every planted fault was caught, the loaded spare gate of the spare check
+among them, and the record equalled r14's. Release 1.2 is released from this
+build. CI (``.ci/run`` with an empty HOME in a clean clone of commit 868f47e)
+passed in 11.8 minutes, run beside r15.
 
 Before and after
 ----------------

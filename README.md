@@ -9,76 +9,96 @@ PC-indexed criticality predictor of 8,192 16-bit entries, held in eight
 ahead of older ones unless an entry has starved. Thresholds, enables and
 event counters sit behind an AHB-Lite port on the fabric clock. The block is
 implemented flat in ASAP7 at 900 MHz with staggered-clock scan in four
-groups and 16 chains, and clocks idle registers and banks through 155
-integrated clock gates.
+groups and 16 chains, clocks idle registers and banks through 155
+integrated clock gates, and carries spare cells for fixes in metal only.
 
-<img src="runs/layout.png" alt="Layout of the routed block, cells coloured by unit" width="560">
+<img src="runs/layout.png" alt="Layout of the routed block, cells coloured by unit, spare cells in yellow" width="560">
 
-**Release 1.1, signed off and released.** Release 1.1 gates the clocks of
-idle registers and of the predictor banks (specification, section *Clock
-gating*). One `make signoff` from a clean checkout with an empty build folder
-gave SIGNOFF PASS at commit 238ab63 (run r12, `runs/r12_release11.rst`), with
-the locked limits, the outline goal and the power goal of at most 38.0 mW
-judged, and every project check passed on the same layout. The block takes
-30.10 mW on the workload, against 43.53 mW in release 1.0. The release run
-(r13) caught every planted fault. The figures below are r12's, and `views/`
-holds the models of this layout.
+**Release 1.2, signed off and released.** Release 1.2 adds 49 clusters of
+spare gates and spare scan flops over the logic and a metal revision field in
+ID[3:0] (specification, section *Spare cells*), and keeps release 1.1's pins
+and outline, which the sign-off command's frozen check holds to release 1.1's
+floorplan. One `make signoff` from a clean checkout with an empty build
+folder gave SIGNOFF PASS at commit 525b3a5 (run r14,
+`runs/r14_release12.rst`), with the locked limits, the outline goal, the power
+goal of at most 38.0 mW and the frozen pins judged, and every project check
+passed on the same layout, the spare check among them. The release run (r15)
+caught every planted fault. The figures below are r14's, and `views/` holds
+the models of this layout.
 
 | Release | Commit | Runs | State |
 |---|---|---|---|
 | 1.0 | 19399d8 | r06 (`make signoff`), r07 (release) | signed off and released, 43.53 mW |
 | 1.1 | 238ab63 (layout, views), 6ce0d94 (record) | r12 (`make signoff`), r13 (release) | signed off and released, 30.10 mW |
+| 1.2 | 525b3a5 (layout, views), 5852c4d (record) | r14 (`make signoff`), r15 (release) | signed off and released, 29.91 mW |
 
-To build release 1.0, check out commit 19399d8 into an empty folder, link or
-make an empty `build/`, and run `make signoff`. Release 1.1 builds the same
-way from 238ab63.
+To build a release, check out its layout commit into an empty folder, link or
+make an empty `build/`, and run `make signoff`: 19399d8 for 1.0, 238ab63 for
+1.1 and 525b3a5 for 1.2. Release 1.2's frozen check builds release 1.1's
+floorplan from commit 238ab63, so the checkout needs the history, not a
+shallow clone.
 
-| Target | Limit | Measured (r12) | State |
+| Target | Limit | Measured (r14) | State |
 |---|---|---|---|
-| Power at the workload (goal of 1.1) | at most 38.0 mW | 30.10 mW (43.53 mW in 1.0) | closed, estimate (bank view) |
-| Setup at SS, func (900 MHz) | 0 ps slack | +72.4 ps | closed |
-| Setup at SS, shift (100 MHz) | 0 ps slack | +1,452.9 ps | closed, no path exception in shift |
-| Hold at SS and FF, func and shift | 0 ps slack | +11.4 ps (worst, FF) | closed |
+| Power at the workload (goal of 1.1) | at most 38.0 mW | 29.91 mW (30.10 in 1.1, 43.53 in 1.0) | closed, estimate (bank view) |
+| Setup at SS, func (900 MHz) | 0 ps slack | +49.8 ps | closed |
+| Setup at SS, shift (100 MHz) | 0 ps slack | +1,430.7 ps | closed, no path exception in shift |
+| Hold at SS and FF, func and shift | 0 ps slack | +10.1 ps (worst, FF) | closed |
 | Port budgets: rename 440, load 610, training 550, issue 500, AHB 1,250 ps | met | met (`slack`, `sdc`) | closed |
-| Clock skew at port registers | 5% or 30 ps | 19.4 ps | closed |
-| Group clock trees (own script) | 20 ps, group means, gated branches and bank pins | means 13.4 ps apart (SS), branches within 16.0 ps, bank pins -9.2 to +0.1 ps | closed |
-| Clock slew, capacitance, fanout | Liberty and SDC | 13 of 13 items, clock slew 36.2 ps | closed |
+| Clock skew at port registers | 5% or 30 ps | 23.2 ps | closed |
+| Group clock trees (own script) | 20 ps, group means, gated branches and bank pins | means 18.3 ps apart (SS), 9.6 (FF); branches within 11.3 ps; bank pins -9.8 to +0.5 ps | closed at 20 ps; the 15 ps aim of 1.2 missed by the means (open) |
+| Pins and outline of release 1.1 (goal of 1.2) | no change | 0 changes in pins, pin order, outline (`frozen`) | closed |
+| Mean clock arrival, within 5 ps of 1.1 (goal of 1.2) | clk 263.7/171.9, hclk 155.8/96.7 ps at SS/FF | clk 264.7/172.2, hclk 160.6/100.6 ps | closed, hclk 4.8 ps off |
+| Spare cells (own script, goal of 1.2) | the specification's tables, every register within 25 um | 49 clusters, 935 cells, farthest register 21.6 um | closed |
+| Functional hold buffers (goal of 1.2) | fewer than 2,300, port paths fewer than 1,167 | 2,121, of which 1,000 on port paths | met in count, not by a tree change (open) |
+| Clock slew, capacitance, fanout | Liberty and SDC | 13 of 13 items, clock slew 43.7 ps | closed |
 | Sustained dispatch a cycle | 4.0 | 4.000 over 2,400 cycles | closed; 3.998 with 45% dependent micro-ops (weakness) |
 | Sustained issue a cycle | 6.0 | 6.000 over 112 cycles | closed; rests on few cycles (weakness) |
-| Size | about 50,000 cells | 56,465 synthesized, 65,862 placed | `ENTRIES` = 40 from the first count (r01) |
-| SLVT share (own script) | at most 25% | 10.54% | closed |
-| Static IR, func, bump model | 2.4% at the workload's power | 1.420% on the worst rail (30.1 mW) | closed, estimate (SRAM power) |
-| Static IR, shift at 50% toggle (own script) | 2.4% | 0.220% VDD, 0.211% VSS | closed, estimate |
+| Size | about 50,000 cells | 55,668 synthesized, 65,596 placed | `ENTRIES` = 40 from the first count (r01) |
+| SLVT share (own script) | at most 25% | 6.12% | closed |
+| Static IR, func, bump model | 2.4% at the workload's power | 1.279% on the worst rail (29.9 mW) | closed, estimate (SRAM power) |
+| Static IR, shift at 50% toggle (own script) | 2.4% | 0.215% VDD, 0.196% VSS | closed, estimate |
 | DRC, LVS, routing, equivalence, crossings | no error | pass | closed |
-| Bench, gate simulation, coverage, mutants | bars of the command | pass; 28 of 30 and 20 of 20 mutants | closed by the bars; two survivors (weakness) |
+| Bench, gate simulation, coverage, mutants | bars of the command | pass; 29 of 30 and 20 of 20 mutants | closed by the bars; one survivor (weakness) |
 | Scan shift on the final netlist (own script) | all 16 chains | 16 of 16, shift-capture-shift clean | closed |
 | Unknown control outputs after reset (own script) | none | none, and no unknown data output | closed |
 | Outline (locked goal) | at most 31,471 um2 | 31,471 um2, die 217.458 x 144.720 um | closed |
-| Utilization at the floorplan | 46% | 45.53% (fewer cells in the frozen outline) | closed within the floorplan check's 0.5% |
+| Utilization at the floorplan | 46% | 45.55% with the spare cells, 45.15% without | closed within the floorplan check's 0.5%, with the spares counted |
 | Hand-off views read back (own checks) | every view | LEF, 4 models, scan, SPEF, SDC, GDS | closed |
-| Timing models against flat timing (own check) | 5 ps or 3% optimistic, 20 ps or 5% pessimistic | worst 0.4 ps optimistic, 18.8 ps pessimistic | closed |
+| Timing models against flat timing (own check) | 5 ps or 3% optimistic, 20 ps or 5% pessimistic | worst 0.3 ps optimistic, 14.4 ps pessimistic | closed |
 
 Open items and known weaknesses:
 
-* Two mutants survive the locked testbench (r12): a starved flag held at 1 in
-  the starvation counter's gate enable, which only opens that gate more often
-  and changes no output, and bit 8 of a training slot's tag held at 0 on the
-  second update's path. The testbench is locked, so the better test that the
-  second needs cannot be added here.
-* The functional hold buffers are 2,393 against 2,300 in release 1.0
-  (`runs/r12_hold_causes.txt`). Those on the bank inputs fell from 1,412 to
-  1,048, because the bank clocks now lead the flops that drive them. Those
-  caused by skew between the group trees rose from 109 to 169, and those on
-  short paths from the input ports from 774 to 1,167. The port registers
-  now spread 19.4 ps about the mean clock arrival that the port budgets count
-  from, against 8.8 ps in 1.0, which is the likely cause of the second, but it
-  was not traced. Neither class was reduced.
-* The bank saving, 6.81 mW of the 13.4 mW, rests on the kit's SRAM view,
-  which charges its clock energy in every cycle that the clock reaches it.
-* The worst gated branch lies 16.0 ps after its group's ungated flops at SS,
-  4 ps inside the spread check's bar. The placement estimate that the clock
-  tree stage aims the bank clocks with read up to 10 ps off the routed
-  result.
+* The group clock means lie 18.3 ps apart at SS, within the spread check's
+  20 ps but over the 15 ps that release 1.2 aimed at, so that a later
+  metal-only change keeps 5 ps of the bar. Routing made group 1 17 ps later
+  than the placement estimate that the tree is built on. A root buffer, clock
+  trunks on M4 to M6 and root balancing on global routes were tried and
+  dropped (`runs/r14_release12.rst`, builds e2 to e5).
+* Functional hold buffers are 2,121, of which 1,000 serve input ports,
+  against 2,393 and 1,167 in release 1.1, but the fall came with the smaller
+  netlist, not with a tree change. `make hold-causes` shows the cause of the
+  port class: each port path must cover the derate window of the tree at the
+  reference register, 28.7 ps at FF. Hanging the port registers' leaf nets
+  a level higher saved 88 buffers and made group 1 later, and was dropped
+  (build e6).
+* The mean `hclk` arrival moved 4.8 ps at SS, near the 5 ps that
+  integration allows.
+* The floorplan's starting utilization is 45.15% without the spare cells,
+  below the floorplan check's 45.5%, because the revision field changed the
+  synthesized netlist (797 fewer cells) inside the frozen outline. The check
+  counts the 118.8 um2 of spare cells, made after global placement, as part of
+  the starting netlist.
+* One mutant survives: a starved flag held at 1 in the starvation counter's
+  gate enable, which only opens that gate more often and changes no output,
+  and which the bench cannot see without reaching inside the design. The tag
+  mutant of release 1.1 is caught by a case in the training run.
+* The worst functional path, +49.8 ps, runs along an event counter's carry
+  chain, 22.6 ps less than release 1.1's worst. The wakeup-select loop has
+  120.4 ps (155.8 in 1.1).
+* The bank saving of release 1.1, 6.81 mW of the 13.4 mW, rests on the kit's
+  SRAM view, which charges its clock energy in every cycle that the clock
+  reaches it.
 * The sustained workload uses 35% dependent micro-ops. At 45%, and at seed 29,
   the 40-entry window fills and dispatch is 3.998 a cycle.
 * The issue figure counts only the cycles in which all six ports have a
@@ -93,8 +113,9 @@ Open items and known weaknesses:
   LVS deck. No scan test patterns were generated.
 
 The outline is frozen: die 217.458 x 144.720 um (31,470 um2), core 213.138 x
-140.400 um. The testbench, the bank model and the reference model are locked
-copies, held equal by the sign-off command's `lock` check.
+140.400 um. The sign-off command's `lock` check holds the specification's
+limits. The testbench, the bank model and the reference model are the
+project's own files.
 
 ## Building
 
@@ -108,7 +129,7 @@ check, and the early sign-off of the placed design. Other targets:
 
 | Target | Result |
 |---|---|
-| `make place` | synthesis through detailed placement, in `build/flow/` |
+| `make place` | synthesis through detailed placement, in `build/flow/`, with the spare cells placed after global placement (`make spares`) |
 | `make final` | clock trees, routing, fill, final netlist, DEF and GDS |
 | `make signoff` | the whole rebuild, the hand-off views, the sign-off command, the project's own checks, the reports and the pictures |
 | `make handoff` | GDS, abstract LEF, Liberty for func and shift at SS and FF, SPEF, netlist, scan definition and SDCs in `build/handoff/`, each read back |
