@@ -131,13 +131,16 @@ take a written value.
 =======  ==================  ====  ===========  ===============================
 Offset   Name                Type  Reset        Contents
 =======  ==================  ====  ===========  ===============================
-0x000    ID                  RO    0x47510001   [31:4] block identifier
+0x000    ID                  RO    0x47510002   [31:4] block identifier
                                                 0x4751000, [3:0] metal
-                                                revision
+                                                revision (0x47510001 in
+                                                releases 1.0 to 1.2)
 0x004    CTRL                RW    0x0000000F   [0] crit_enable, [1]
                                                 starve_enable, [2]
                                                 predict_enable, [3]
-                                                train_enable
+                                                train_enable, [4]
+                                                train_aged_disable (from
+                                                release 1.3)
 0x008    THRESH              RW    0x00002022   [1:0] lmc_thresh, [5:4]
                                                 bf_thresh, [13:8]
                                                 starve_limit
@@ -159,10 +162,28 @@ Any other offset, a size other than a word, an unaligned address and a write
 to ID or STATUS give ERROR. STATUS reads 0 while the walker runs and 1 after.
 
 The metal revision in ID[3:0] counts changes made in the metal layers alone
-on one placement. It reads 1 in releases 1.0 to 1.2. A change made in metal
-only moves one or more of its bits to the tie cell of the other value that
-stands beside each (specification, *Spare cells*), so software can tell the
-changed parts apart.
+on one placement. A change made in metal only moves one or more of its bits
+to the tie cell of the other value that stands beside each (specification,
+*Spare cells*), so software can tell the changed parts apart.
+
+=======  ===============  ========  ==========  ==============================
+Release  Placement        Revision  ID          CTRL bits
+=======  ===============  ========  ==========  ==============================
+1.0      its own          1         0x47510001  [3:0]
+1.1      its own          1         0x47510001  [3:0]
+1.2      its own          1         0x47510001  [3:0]
+1.3      release 1.2's    2         0x47510002  [4:0]
+=======  ===============  ========  ==========  ==============================
+
+CTRL.train_aged_disable (bit 4) is low after the core reset, and the block
+then behaves as release 1.2, in which bit 4 is unlisted, reads 0 and ignores
+writes. With it high no training slot is ever aged: each bank serves the
+walker, then the lowest lookup, then its training slot, so a training slot
+takes its bank only in a cycle with no lookup of that bank. The age still
+counts and saturates at 16 but grants nothing, and CONFLICT_COUNT counts only
+lookups lost to a lower slot. The bit is read in L1, so a write takes effect
+from the first L1 after the cycle in which the core performs it. It is
+cleared by ``rst_n`` only; ``hresetn`` alone keeps it.
 
 Where requests meet
 -------------------
@@ -189,8 +210,10 @@ A load wakeup and its cancel                   Cancel in the next cycle wins;
 Two lookahead slots on one bank                Lower slot reads; the other gets
                                                normal and is counted.
 An aged training update and a lookup on one    Training takes the bank; the
-bank                                           lookup gets normal and is
+bank, CTRL.train_aged_disable low              lookup gets normal and is
                                                counted.
+An aged training update and a lookup on one    The lookup takes the bank; the
+bank, CTRL.train_aged_disable high (1.3)       update waits.
 A training update and a lookup on one bank,    The lookup takes the bank; the
 not aged                                       update waits.
 A training write and a lookup of one row       They take the bank in different

@@ -357,8 +357,10 @@ chosen in this order:
 
 1. While the walker is active it writes every bank, and lookups and training
    take none.
-2. The training slot of the bank, if it is aged (see *Training*) and waits
-   for a read or a write.
+2. The training slot of the bank, if it is aged (see *Training*), waits
+   for a read or a write, and CTRL.train_aged_disable is low in L1. That bit
+   exists from release 1.3 (see *Metal-only change of release 1.3*) and
+   reads 0 in release 1.2, in which this rule has no such term.
 3. The lowest valid lookahead slot whose PC selects the bank, if
    CTRL.predict_enable is high.
 4. The training slot of the bank, if it waits for a read or a write.
@@ -446,7 +448,11 @@ changes the stored entry as follows:
 
 Four lookups and two read-modify-write updates a cycle need every bank cycle,
 so under that load some updates are dropped. The aged slot's priority over a
-lookup keeps a loop that looks up the same banks every cycle trained.
+lookup keeps a loop that looks up the same banks every cycle trained. With
+CTRL.train_aged_disable high (release 1.3), the age still counts and
+saturates at 16 but grants nothing, so a training slot takes its bank only in
+a cycle with no lookup of that bank, and CONFLICT_COUNT counts only lookups
+lost to a lower slot.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -1024,6 +1030,87 @@ cell of the other value beside it (``spare_revision_B_tiehi`` or
 ``spare_revision_B_tielo``). A metal-only change flips a bit by moving its
 load from one tie cell to the other. In release 1.2 the field reads 1, so
 the ID register still reads 0x47510001.
+
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 adds one control bit in the metal layers alone, on release 1.2's
+placement and routed database, and sets the metal revision to 2, so ID reads
+0x47510002. Every other behaviour is release 1.2's.
+
+=====  ======================  ====  =====  =========================================
+Bit    Name                    Type  Reset  Meaning
+=====  ======================  ====  =====  =========================================
+[4]    ``train_aged_disable``  RW    0      1: no training slot is aged in L1
+=====  ======================  ====  =====  =========================================
+
+With the bit low the block behaves exactly as release 1.2. Software written
+for release 1.2 writes the unlisted bit 4 as 0, so it keeps that behaviour,
+and CTRL still resets to 0x0000000F. With the bit high no training slot is
+ever aged in L1, so each bank serves the walker, then the lowest lookup, then
+its training slot, and a training slot takes its bank only in a cycle with no
+lookup of that bank. The age still counts and saturates at 16, and
+CONFLICT_COUNT counts only lookups lost to a lower slot. The bit is read in
+L1, like CTRL.predict_enable, so a write that the core performs in cycle *t*
+acts on the L1 of cycle *t+1*. It is a chicken bit: software can give every
+bank cycle to lookups, at the cost of training on the banks that they keep
+busy, and return to release 1.2's behaviour by writing 0.
+
+The bit is a disable that resets to 0, not an enable that resets to 1,
+because software for release 1.2 writes CTRL = 0x0000000F, which would clear
+such an enable and turn the aged priority off. It is written like the other
+CTRL bits, from the held write data after the synchronized request, and it
+is cleared by the core reset (``rst_n``) only. The fabric reset alone keeps
+it.
+
+Cones
+~~~~~
+
+The change is written as a patch of the RTL, which the metal-only change
+maps onto spare cells by hand and proves with the equivalence check against
+the patched RTL's synthesized netlist:
+
+======================  =====================================================
+Cone                    Logic
+======================  =====================================================
+register                ``u_registers.train_aged_disable``, loaded from
+                        ``hs_wdata[4]`` on a CTRL write, cleared while the
+                        registered core reset is low, else held
+write decode            the CTRL write term that already loads bits 0 to 3
+read term               bit 4 of the read value when the index is CTRL
+each bank's arbiter     ``train_aged`` gets the term ``~train_aged_disable``
+revision                ID[0] moves to its tie-low partner and ID[1] to its
+                        tie-high partner
+======================  =====================================================
+
+The spare flop is a scan flop on an ungated ``clk`` net, while the other CTRL
+bits sit behind the configuration clock gate, so the held value is fed back
+through a two-way multiplexer at its D. SDFHx1 has only QN, so an inverter
+gives the true value. In each bank the age flop's bit 4 keeps its loads
+inside the age counter, since the count and its saturation do not depend on
+the new bit, and its loads in the lookup grants and the training grant move
+to the gated term.
+
+Rules
+~~~~~
+
+The change adds, removes, moves and resizes no cell, and keeps every fill
+cell. It takes the nearest unused spare of each kind to the cone's drivers
+and loads: the register and its write, reset and read terms from a registers
+cluster, the gates of each bank from the predictor clusters, and strong
+buffers where the new bit's net along the north edge needs them. Every spare
+pin that the change takes moves off its cluster's tie net, so the nets that
+it reroutes are its functional nets, the tie nets of every cluster used and
+the revision nets. Only these are routed, in a session in which every other
+net, the clock nets among them, is held as special wires, and their new
+wiring is spliced into the patched layout. Hold or setup fixes, if any are
+needed, use spare buffers only, in a second round.
+
+The new bit's paths are full-cycle paths at 900 MHz with no exception. Its
+sign-off configuration holds the base layers, pins and outline of release
+1.2's final layout, the power goal of at most 38.0 mW, and a bound on the
+rerouted nets equal to the nets that the change touches, each listed by name
+in the run record.
 
 Verification
 ------------
