@@ -10,6 +10,7 @@ FLOW_CONFIG     ?= flow/config.tcl
 FUNC_SDC        ?= constraints/func.sdc
 SHIFT_SDC       ?= constraints/shift.sdc
 SIGNOFF_OUT     ?= build/signoff/$(TOP)
+HANDOFF_CONFIG  ?= signoff/$(TOP).toml
 CHECKS_DIR      ?= build/checks
 RUN             ?=
 COMMIT          ?= $(shell git rev-parse --short HEAD 2>/dev/null)
@@ -188,7 +189,7 @@ $(HANDOFF)/ir_results.txt $(HANDOFF)/ir_func.png $(HANDOFF)/ir_shift.png: script
   $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(CHECKS_DIR)/ir_shift/ir_shift.rpt
 	@echo "handoff: drop results"
 	$(PYTHON_EXE) scripts/handoff_ir.py --signoff-ir $(SIGNOFF_OUT)/ir --shift-ir $(CHECKS_DIR)/ir_shift \
-	  --config signoff/$(TOP).toml --bumps signoff/$(TOP).bumps.toml --flow-config $(FLOW_CONFIG) \
+	  --config $(HANDOFF_CONFIG) --bumps signoff/$(TOP).bumps.toml --flow-config $(FLOW_CONFIG) \
 	  --run '$(RUN)' --out $(HANDOFF)
 
 # Time ports flat and through each model

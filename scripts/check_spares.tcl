@@ -178,11 +178,51 @@ if {$stated_total ne {} && $stated_total != $total_clusters} {
 puts "spares: unit table, [dict size $unit_clusters] units, $total_clusters clusters"
 
 # Read the ID register value
-if {![regexp {ID register\s+(?:\w+\s+)?reads\s+(0x[0-9A-Fa-f]+)} [join $section " "] -> id_value]} {
-  stop "no value of the ID register in section Spare cells"
+# SPARES_REVISION gives the revision of a metal-only change in place of the section's.
+set changed_revision [expr {[info exists ::env(SPARES_REVISION)] && $::env(SPARES_REVISION) ne {}}]
+if {$changed_revision} {
+  set revision $::env(SPARES_REVISION)
+  if {![string is integer -strict $revision] || $revision < 0 || $revision > 15} {
+    stop "SPARES_REVISION is '$revision', not a revision field from 0 to 15"
+  }
+  set revision [expr {$revision}]
+  puts "spares: revision field $revision from SPARES_REVISION"
+} else {
+  if {![regexp {ID register\s+(?:\w+\s+)?reads\s+(0x[0-9A-Fa-f]+)} [join $section " "] -> id_value]} {
+    stop "no value of the ID register in section Spare cells"
+  }
+  set revision [expr {$id_value & 0xF}]
+  puts "spares: ID register $id_value, revision field $revision"
 }
-set revision [expr {$id_value & 0xF}]
-puts "spares: ID register $id_value, revision field $revision"
+
+# Read the used spares
+# A metal-only change lists the spares that it connected, one a line with the instance
+# first. Blank lines and lines that start with # are skipped.
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne {}} {
+  if {![file isfile $::env(SPARES_USED)]} {
+    stop "SPARES_USED names no file ($::env(SPARES_USED))"
+  }
+  set file [open $::env(SPARES_USED)]
+  set number 0
+  foreach line [split [read $file] \n] {
+    incr number
+    set line [string trim $line]
+    if {$line eq {} || [string index $line 0] eq "#"} {
+      continue
+    }
+    set name [lindex [regexp -inline {^\S+} $line] 0]
+    if {![string match spare_* $name]} {
+      stop "line $number of $::env(SPARES_USED) does not start with a spare cell's name: $line"
+    }
+    dict set used $name $number
+  }
+  close $file
+  if {![dict size $used]} {
+    stop "$::env(SPARES_USED) lists no spare cell"
+  }
+  puts "spares: [dict size $used] used spares listed in $::env(SPARES_USED)"
+}
 
 # Read the layout
 read_libraries
@@ -296,6 +336,11 @@ foreach inst [$block getInsts] {
 if {![dict size $clusters]} {
   stop "no spare cells in $::env(IN_DB)"
 }
+foreach name [dict keys $used] {
+  if {[$block findInst $name] eq "NULL"} {
+    fault "used spare $name of line [dict get $used $name] of $::env(SPARES_USED) is not in the layout"
+  }
+}
 
 # Count by unit
 set found_clusters [dict create]
@@ -349,6 +394,7 @@ set tie_reach {0.0 none}
 set tie_nets 0
 set gates 0
 set sound_gates 0
+set used_gates 0
 set flops {}
 dict for {key insts} $clusters {
   set kinds [dict create]
@@ -387,7 +433,9 @@ dict for {key insts} $clusters {
     foreach iterm [loads $net] {
       set load [$iterm getInst]
       if {![string match spare_${key}_* [$load getName]]} {
-        fault "tie net [$net getName] reaches [pin_name $iterm] outside its cluster"
+        if {![dict exists $used [$tie getName]]} {
+          fault "tie net [$net getName] reaches [pin_name $iterm] outside its cluster"
+        }
         continue
       }
       set reach [distance [center $tie] [center $load]]
@@ -415,6 +463,22 @@ dict for {key insts} $clusters {
     if {![$inst isDoNotTouch]} {
       fault "[$inst getName] is not dont_touch"
     }
+
+    # Check a used gate
+    # Its inputs and loads are the change's, but it must drive something.
+    if {[dict exists $used [$inst getName]]} {
+      incr used_gates
+      set driven 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          incr driven [expr {[llength [loads [$iterm getNet]]] + [llength [[$iterm getNet] getBTerms]]}]
+        }
+      }
+      if {!$driven} {
+        fault "[$inst getName] is listed as used but drives nothing"
+      }
+      continue
+    }
     set value [expr {$kind in {nand ao aoi} ? "high" : "low"}]
     foreach iterm [signal_inputs $inst] {
       set net [$iterm getNet]
@@ -438,7 +502,11 @@ dict for {key insts} $clusters {
     }
   }
 }
-puts "spares: [dict size $clusters] clusters, $sound_gates of $gates gates tied in their own cluster and unloaded"
+if {[dict size $used]} {
+  puts "spares: [dict size $clusters] clusters, $sound_gates of [expr {$gates - $used_gates}] unused gates tied in their own cluster and unloaded, $used_gates used"
+} else {
+  puts "spares: [dict size $clusters] clusters, $sound_gates of $gates gates tied in their own cluster and unloaded"
+}
 puts [format "spares: %d tie nets, farthest load %.2f um from its tie cell on %s, a cluster's row is %.2f um" \
   $tie_nets {*}$tie_reach $row_length]
 if {[lindex $tie_reach 0] > $row_length} {
@@ -529,12 +597,16 @@ proc scan_loads {net} {
 # Check spare flops
 set groups [dict create]
 set sound_flops 0
+set used_flops 0
 foreach item $flops {
   lassign $item inst key
   set name [$inst getName]
   set before [llength $faults]
+  set in_use [dict exists $used $name]
   set data [[$inst findITerm D] getNet]
-  if {$data eq "NULL" || [$data getName] ne "spare_${key}_low"} {
+  if {$in_use} {
+    incr used_flops
+  } elseif {$data eq "NULL" || [$data getName] ne "spare_${key}_low"} {
     fault "$name has D on [expr {$data eq "NULL" ? "no net" : [$data getName]}], not spare_${key}_low"
   }
   set clock [[$inst findITerm CLK] getNet]
@@ -566,7 +638,9 @@ foreach item $flops {
     if {[llength $elements] != 1} {
       fault "$name reaches [llength $elements] scan elements from QN, not one"
     }
-    if {[llength $others]} {
+    if {$in_use && ![llength $others]} {
+      fault "$name is listed as used but drives nothing besides its chain"
+    } elseif {!$in_use && [llength $others]} {
       fault "$name drives [lindex $others 0] besides its chain"
     }
   }
@@ -575,11 +649,78 @@ foreach item $flops {
   }
 }
 set group_text [lmap group [lsort [dict keys $groups]] {format "%d in group %s" [dict get $groups $group] $group}]
-puts "spares: $sound_flops of [llength $flops] flops tied, ungated on a group tree and on a chain ([join $group_text {, }])"
+if {[dict size $used]} {
+  puts "spares: $sound_flops of [llength $flops] flops sound, $used_flops of them used, ungated on a group tree and on a chain ([join $group_text {, }])"
+} else {
+  puts "spares: $sound_flops of [llength $flops] flops tied, ungated on a group tree and on a chain ([join $group_text {, }])"
+}
 
 # Check revision bits
 # Each bit must reach its own bit of the register read data through the read logic.
+proc check_read_bit {tie bit} {
+  set net {}
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq {} || $net eq "NULL" || ![llength [loads $net]] || [llength [drivers $net]] != 1} {
+    fault "revision bit $bit tie cell [$tie getName] drives no read logic alone"
+    return
+  }
+  set queue [list $net]
+  set seen [dict create]
+  set reached {}
+  while {[llength $queue] && [dict size $seen] < 200} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [loads $current] {
+      set load [$iterm getInst]
+      if {[dict exists $seen [$load getName]]} {
+        continue
+      }
+      dict set seen [$load getName] 1
+      if {[[$load getMaster] isSequential]} {
+        lappend reached [string map {\\ {}} [$load getName]]
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  set read_bit 0
+  foreach name $reached {
+    if {[string first "u_registers.hs_rdata_q\[$bit\]" $name] == 0} {
+      set read_bit 1
+    }
+  }
+  if {!$read_bit} {
+    fault "revision bit $bit tie cell [$tie getName] does not reach u_registers.hs_rdata_q\[$bit\]"
+  }
+}
+
+proc check_kept {cell} {
+  if {![$cell isDoNotTouch]} {
+    fault "[$cell getName] is not dont_touch"
+  }
+  if {[$cell getPlacementStatus] ne "FIRM"} {
+    fault "[$cell getName] is [$cell getPlacementStatus], not FIRM"
+  }
+}
+
+proc check_unloaded {cell} {
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [loads [$iterm getNet]]]} {
+      fault "[$cell getName] drives [pin_name [lindex [loads [$iterm getNet]] 0]]"
+    }
+  }
+}
+
 set pairs 0
+set moved 0
 for {set bit 0} {$bit < 4} {incr bit} {
   set value [expr {($revision >> $bit) & 1}]
   set branch [expr {$value ? "high" : "low"}]
@@ -589,57 +730,38 @@ for {set bit 0} {$bit < 4} {incr bit} {
   }
   lassign [dict get $revision_ties $bit] tie found
   set master [[$tie getMaster] getName]
+
+  # Check a bit moved to its partner
+  # A metal-only change flips a bit by moving its load to the partner, which then holds
+  # the bit's value, and the bit's own tie cell drives nothing.
+  set same [expr {$value ? "tiehi" : "tielo"}]
+  if {$changed_revision && $found ne $branch && [dict exists $partners $bit] &&
+      [[dict get $partners $bit] getName] eq "spare_revision_${bit}_$same"} {
+    set partner [dict get $partners $bit]
+    set partner_master [[$partner getMaster] getName]
+    if {![string match [expr {$value ? "TIEHI*" : "TIELO*"}] $partner_master]} {
+      fault "revision bit $bit sits on [$partner getName], a $partner_master, and the ID register gives $value"
+    }
+    check_kept $partner
+    check_kept $tie
+    check_read_bit $partner $bit
+    check_unloaded $tie
+    set gap [distance [center $tie] [center $partner]]
+    if {$gap > 2.0} {
+      fault [format "%s lies %.2f um from its revision tie cell, more than 2 um" [$partner getName] $gap]
+    }
+    puts [format "spares: revision bit %d tied %s by partner %s (%s), beside its own tie cell (%s) %.2f um away" \
+      $bit $branch [$partner getName] $partner_master $master $gap]
+    incr pairs
+    incr moved
+    continue
+  }
+
   if {$found ne $branch || ![string match [expr {$value ? "TIEHI*" : "TIELO*"}] $master]} {
     fault "revision bit $bit is tied $found by a $master, the ID register gives $value"
   }
-  if {![$tie isDoNotTouch]} {
-    fault "[$tie getName] is not dont_touch"
-  }
-  if {[$tie getPlacementStatus] ne "FIRM"} {
-    fault "[$tie getName] is [$tie getPlacementStatus], not FIRM"
-  }
-  set net {}
-  foreach iterm [$tie getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
-    }
-  }
-  if {$net eq {} || $net eq "NULL" || ![llength [loads $net]] || [llength [drivers $net]] != 1} {
-    fault "revision bit $bit tie cell [$tie getName] drives no read logic alone"
-  } else {
-    set queue [list $net]
-    set seen [dict create]
-    set reached {}
-    while {[llength $queue] && [dict size $seen] < 200} {
-      set current [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      foreach iterm [loads $current] {
-        set load [$iterm getInst]
-        if {[dict exists $seen [$load getName]]} {
-          continue
-        }
-        dict set seen [$load getName] 1
-        if {[[$load getMaster] isSequential]} {
-          lappend reached [string map {\\ {}} [$load getName]]
-          continue
-        }
-        foreach output [$load getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-    set read_bit 0
-    foreach name $reached {
-      if {[string first "u_registers.hs_rdata_q\[$bit\]" $name] == 0} {
-        set read_bit 1
-      }
-    }
-    if {!$read_bit} {
-      fault "revision bit $bit tie cell [$tie getName] does not reach u_registers.hs_rdata_q\[$bit\]"
-    }
-  }
+  check_kept $tie
+  check_read_bit $tie $bit
 
   # Check the partner
   # A partner must stand within 2 um of its tie cell, beside it in the same or the next row.
@@ -656,17 +778,8 @@ for {set bit 0} {$bit < 4} {incr bit} {
   if {$gap > 2.0} {
     fault [format "%s lies %.2f um from its revision tie cell, more than 2 um" [$partner getName] $gap]
   }
-  if {![$partner isDoNotTouch]} {
-    fault "[$partner getName] is not dont_touch"
-  }
-  if {[$partner getPlacementStatus] ne "FIRM"} {
-    fault "[$partner getName] is [$partner getPlacementStatus], not FIRM"
-  }
-  foreach iterm [$partner getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [loads [$iterm getNet]]]} {
-      fault "[$partner getName] drives [pin_name [lindex [loads [$iterm getNet]] 0]]"
-    }
-  }
+  check_kept $partner
+  check_unloaded $partner
   puts [format "spares: revision bit %d tied %s by %s, partner %s %.2f um away" $bit $branch $master [$partner getName] $gap]
   incr pairs
 }
@@ -730,5 +843,10 @@ if {[llength $faults]} {
   puts "FAIL check_spares: [lindex $faults 0][expr {[llength $faults] > 1 ? ", [llength $faults] faults in all" : ""}]"
   exit 1
 }
-puts [format "PASS check_spares: %d clusters of %d cells as specified, %d gates and %d flops, revision %d with %d partners, tie nets within %.2f um, registers within %.1f um of a cluster (reach %.1f um)" \
-  [dict size $clusters] $per_cluster $gates [llength $flops] $revision $pairs [lindex $tie_reach 0] $farthest $flow(spare_reach)]
+set change_text {}
+if {[dict size $used] || $moved} {
+  set change_text [format ", %d used spares (%d gates, %d flops), %d revision bits on their partners" \
+    [dict size $used] $used_gates $used_flops $moved]
+}
+puts [format "PASS check_spares: %d clusters of %d cells as specified, %d gates and %d flops, revision %d with %d partners, tie nets within %.2f um, registers within %.1f um of a cluster (reach %.1f um)%s" \
+  [dict size $clusters] $per_cluster $gates [llength $flops] $revision $pairs [lindex $tie_reach 0] $farthest $flow(spare_reach) $change_text]

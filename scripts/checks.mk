@@ -14,6 +14,8 @@ SHIFT_SDC     ?= constraints/shift.sdc
 LIMITS        ?= signoff/$(TOP).limits.toml
 SPARES_DB     ?= $(FINAL)/$(TOP).odb
 SPARES_SPEC   ?= doc/specification.rst
+SPARES_REVISION ?=
+SPARES_USED   ?=
 NEGATIVE_DIR   = $(CHECKS_DIR)/negative
 
 CHECKS := check-scan-shift check-reset-x check-slvt check-ir-shift check-spares
@@ -57,11 +59,14 @@ check-ir-shift:
 
 # Check spare cells against the specification
 # The session prints its own verdict. One that ends with an error or without a verdict fails.
+# A metal-only change gives its revision and the list of spares that it used.
 check-spares: THREADS = $(CHECK_THREADS)
 check-spares: export IN_DB = $(SPARES_DB)
 check-spares: export SPEC = $(SPARES_SPEC)
+check-spares: export SPARES_REVISION := $(SPARES_REVISION)
+check-spares: export SPARES_USED := $(SPARES_USED)
 check-spares:
-	@echo "check: spare cells on $(SPARES_DB)"
+	@echo "check: spare cells on $(SPARES_DB)$(if $(SPARES_REVISION), at revision $(SPARES_REVISION))$(if $(SPARES_USED), with the used spares of $(SPARES_USED))"
 	@mkdir -p $(CHECKS_DIR)/spares
 	@log=$(CHECKS_DIR)/spares/check_spares.log; rm -f $$log; \
 	  timeout $(CHECK_TIMEOUT) sh -c '$(call layout,scripts/check_spares.tcl,$(CHECKS_DIR)/spares)'; status=$$?; \
@@ -102,10 +107,13 @@ late-branch:
 	@mv $(LATE_OUT).new $(LATE_OUT)
 
 # Load one spare gate
-LOADED_IN  ?= $(FINAL)/$(TOP).odb
-LOADED_OUT ?= $(NEGATIVE_DIR)/spare_loaded.odb
+# LOADED_SPARE names another gate than the case's, and one in SPARES_USED is refused.
+LOADED_IN    ?= $(FINAL)/$(TOP).odb
+LOADED_OUT   ?= $(NEGATIVE_DIR)/spare_loaded.odb
+LOADED_SPARE ?=
 spare-loaded:
 	@mkdir -p $(dir $(LOADED_OUT)) $(NEGATIVE_DIR)
-	IN_DB=$(LOADED_IN) OUT_DB=$(LOADED_OUT).new $(call layout,tests/cases/spare_loaded.tcl,$(NEGATIVE_DIR))
+	IN_DB=$(LOADED_IN) OUT_DB=$(LOADED_OUT).new LOADED_SPARE=$(LOADED_SPARE) SPARES_USED=$(SPARES_USED) \
+	  $(call layout,tests/cases/spare_loaded.tcl,$(NEGATIVE_DIR)) || { tail -3 $(NEGATIVE_DIR)/spare_loaded.out; exit 1; }
 	@grep -h '^spare_loaded:' $(NEGATIVE_DIR)/spare_loaded.log
 	@mv $(LOADED_OUT).new $(LOADED_OUT)

@@ -11,11 +11,25 @@ proc center {inst} {
 }
 
 # Find the spare and its nearest logic gate
-# A metal-only fix that lands on the wrong pin leaves a spare NAND driving one input of
-# the nearest functional gate, which the spare check must report.
-set spare [$block findInst spare_registers_0_nand_0]
-if {$spare eq "NULL"} {
-  error "spare_loaded: no spare gate spare_registers_0_nand_0"
+# A metal-only fix that lands on the wrong pin leaves a spare gate driving one input of
+# the nearest functional gate, which the spare check must report. On the layout of a
+# metal-only change the gate must be one that the change did not use, since a used spare
+# may drive logic.
+set name spare_registers_0_nand_0
+if {[info exists ::env(LOADED_SPARE)] && $::env(LOADED_SPARE) ne {}} {
+  set name $::env(LOADED_SPARE)
+}
+set spare [$block findInst $name]
+if {$spare eq "NULL" || ![string match spare_* $name] || [$spare findITerm Y] eq "NULL"} {
+  error "spare_loaded: no spare gate $name with an output Y"
+}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne {}} {
+  set file [open $::env(SPARES_USED)]
+  set listed [lmap line [split [read $file] \n] {lindex [regexp -inline {^\S+} [string trim $line]] 0}]
+  close $file
+  if {$name in $listed} {
+    error "spare_loaded: $name is a used spare in $::env(SPARES_USED)"
+  }
 }
 lassign [center $spare] x y
 set best {}
