@@ -621,3 +621,59 @@ gave the last six. Run r14 is the sign-off run that followed.
      - Taken. Clusters are placed for 22 um at global placement, and the
        spare check judges 25 um on the final layout.
      - ``make check-spares`` in r14
+
+Review of the metal-only change of release 1.3
+----------------------------------------------
+
+Release 1.3 adds CTRL.train_aged_disable in the metal layers alone
+(specification, *Metal-only change of release 1.3*). The four cases below
+were found by reading the change's plan against release 1.2's design, its
+spare check and its sign-off records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - A new bit that resets to 1 changes the behaviour for software
+       written for release 1.2. Its training run writes CTRL = 0x0000000F,
+       which would clear a reset-1 enable in bit 4 and turn the aged
+       priority off, so its check that an aged update took a bank fails, as
+       would release 1.2's firmware.
+     - serious
+     - Taken. The bit is a disable that resets to 0, so a write of
+       0x0000000F keeps release 1.2's behaviour.
+     - the release 1.2 bench, changed only in the ID value and the CTRL
+       read-back mask, on the patched RTL (``bench``) and on the change's
+       final netlist (``gatesim``) in the change's sign-off
+   * - One spare check cannot pass on both layouts from one specification.
+       It reads the revision value and the spare tables from the
+       specification's text, so release 1.2's layout fails with the value
+       of 1.3, and the change's layout fails on its used spares and its
+       moved revision bits.
+     - medium
+     - Taken. make gives the check the expected revision and the list of
+       used spares, and without them it judges exactly as in release 1.2.
+     - ``make check-spares`` on both layouts in ``make signoff``, and the
+       ``spare_loaded`` fault on an unused spare of the change's layout
+   * - A bound on rerouted nets that counts only the functional nets fails
+       a correct change. Every spare pin that the patch takes moves off its
+       cluster's tie net, so each cluster used changes one or both of its
+       tie nets, at least 18 nets beyond the functional ones.
+     - medium
+     - Taken. The bound is the count of the change's net list: the
+       functional nets, the tie nets of every cluster used and the revision
+       nets, each listed by name in the run record.
+     - ``goals`` (``nets_rerouted``) in the change's sign-off, against
+       ``build/eco/patch/nets.txt``
+   * - The group clock means lie 18.3 ps apart at SS against the spread
+       check's 20 ps, and release 1.2's aim of 15 ps was missed, so any
+       change to clock wiring can fail the check with no clock cell to
+       spend.
+     - medium
+     - Taken. The clock nets are held as special wires while the changed
+       nets are routed, and the spread is given before and after.
+     - ``make clock-spread`` on the change's layout at SS and FF

@@ -1086,10 +1086,47 @@ revision                ID[0] moves to its tie-low partner and ID[1] to its
 The spare flop is a scan flop on an ungated ``clk`` net, while the other CTRL
 bits sit behind the configuration clock gate, so the held value is fed back
 through a two-way multiplexer at its D. SDFHx1 has only QN, so an inverter
-gives the true value. In each bank the age flop's bit 4 keeps its loads
-inside the age counter, since the count and its saturation do not depend on
-the new bit, and its loads in the lookup grants and the training grant move
-to the gated term.
+gives the true value. In each bank the loads of the age flop's bit 4 in the
+lookup grants and the training grant move to the gated term, and its loads
+inside the age count stay, since the count and its saturation do not depend
+on the new bit. Where one cell feeds both the grants and the count, that
+cell moves to the gated term and the count gets a spare copy of it on the
+ungated bit.
+
+Mapping
+~~~~~~~
+
+``make eco`` writes the patch plan (``eco/plan.py``) from release 1.2's final
+netlist. It finds each register term as the net whose value equals the term,
+or its complement, over 1,024 random cycles, because net names follow from
+synthesis. It then checks that every register and bank input of the patched
+netlist equals the patched function over the same cycles, and the sign-off
+command's equivalence checks prove it. In release 1.3 (run r16) the plan
+takes 40 spare gates and flops, two strong buffers and two revision
+partners, 44 spares in 11 clusters:
+
+========================  ======  =============================================
+Part                      Spares  Cells
+========================  ======  =============================================
+register and its terms    5       the flop, the inverter to its true value, the
+                                  NOR2 of the reset and write data, the AO22 of
+                                  its D, the AO22 of the read term
+disable term, 8 banks     13      a NAND2 on each bank's complement of bit 4,
+                                  a NOR2 where the true bit also feeds the
+                                  grants (banks 0, 3 and 6), and an inverter
+                                  where the bit has no inverter of its own
+                                  (banks 5 and 7)
+copies for the age count  22      AO22 and inverter copies of the cells that
+                                  feed both the grants and the count
+long nets                 2       one BUFx4f for each polarity of the bit
+revision                  2       the tie-low partner of ID[0] and the
+                                  tie-high partner of ID[1]
+========================  ======  =============================================
+
+The changed nets are 119: 41 new nets, 56 nets of release 1.2 whose pins
+changed, the 18 tie nets of the clusters used, and the four nets of revision
+bits 0 and 1. ``build/eco/patch/spares.txt`` and ``build/eco/patch/nets.txt``
+list them by name.
 
 Rules
 ~~~~~
