@@ -21,7 +21,8 @@ ECO_DESIGN   := eco/design.json
 ECO_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 ECO_BENCH    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['bench']['files']))")
 
-.PHONY: eco eco-src eco-synth eco-handoff eco-views eco-checks eco-handoff-reports eco-signoff eco-release eco-mutants eco-mutants-negative eco-reports
+.PHONY: eco eco-src eco-synth eco-handoff eco-views eco-checks eco-handoff-reports eco-signoff eco-release eco-mutants eco-mutants-negative eco-reports \
+  eco-clock-held eco-clock-held-negative
 
 # The hand-off views and the checks of the change run in a sub-make with BUILD=$(ECO_BUILD),
 # where the base rules already name the change's folders. The rules below are left out
@@ -179,6 +180,32 @@ eco-mutants-negative: eco-mutants
 	  cat $(ECO_MUTANTS)/inert.log; echo "eco: the mutant runner passed a mutant that changes nothing"; exit 1; fi
 	@grep -h '^FAIL' $(ECO_MUTANTS)/inert.log || { cat $(ECO_MUTANTS)/inert.log; echo "eco: the mutant runner gave no verdict"; exit 1; }
 
+# Hold the clock arrivals
+# The change holds the clock wiring, so every group mean, gated branch and bank clock pin of
+# its layout must lie within 1 ps of release 1.2's, at SS and at FF. The bad input is
+# release 1.2's layout with one gated branch delayed.
+ECO_CLOCK := $(ECO_BUILD)/clock
+define clock_table
+	@mkdir -p $(ECO_CLOCK)/$(2)
+	@IN_DB=$(1) CORNER=$(3) CLOCK_TABLE=$(ECO_CLOCK)/$(2)_$(3).txt $(call layout,scripts/clock_spread.tcl,$(ECO_CLOCK)/$(2)); \
+	  grep -h '^PASS\|^FAIL' $(ECO_CLOCK)/$(2)/clock_spread.log; test -s $(ECO_CLOCK)/$(2)_$(3).txt
+endef
+
+eco-clock-held: eco
+	$(call clock_table,$(FINAL)/$(TOP).odb,base,slow)
+	$(call clock_table,$(ECO_FINAL)/$(TOP).odb,change,slow)
+	python3 scripts/clock_compare.py $(ECO_CLOCK)/base_slow.txt $(ECO_CLOCK)/change_slow.txt
+	$(call clock_table,$(FINAL)/$(TOP).odb,base,fast)
+	$(call clock_table,$(ECO_FINAL)/$(TOP).odb,change,fast)
+	python3 scripts/clock_compare.py $(ECO_CLOCK)/base_fast.txt $(ECO_CLOCK)/change_fast.txt
+
+eco-clock-held-negative: eco-clock-held
+	$(MAKE) --no-print-directory late-branch LATE_IN=$(FINAL)/$(TOP).odb LATE_OUT=$(ECO_CLOCK)/late_branch.odb
+	$(call clock_table,$(ECO_CLOCK)/late_branch.odb,late,slow)
+	@echo "eco: clock arrivals of a delayed branch, which must fail"
+	@if python3 scripts/clock_compare.py $(ECO_CLOCK)/base_slow.txt $(ECO_CLOCK)/late_slow.txt; then \
+	  echo "eco: the clock comparison passed a delayed branch"; exit 1; fi
+
 # Report the change's paths
 # The worst paths from and into the disable bit at SS, and through the changed nets at SS
 # and FF, on the sign-off's parasitics, then the path classes of release 1.2's summary.
@@ -201,7 +228,7 @@ eco-reports:
 eco-signoff: eco
 	$(MAKE) eco-handoff
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS)
-	$(MAKE) eco-checks eco-mutants-negative
+	$(MAKE) eco-checks eco-clock-held-negative eco-mutants-negative
 	$(MAKE) eco-handoff-reports
 
 eco-release:

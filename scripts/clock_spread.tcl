@@ -96,6 +96,15 @@ proc worse {offset what} {
   }
 }
 
+# Open the arrival table
+# CLOCK_TABLE, where make gives it, takes every group mean, gated branch and bank pin, so
+# that two layouts can be compared item by item.
+set table {}
+if {[info exists ::env(CLOCK_TABLE)] && $::env(CLOCK_TABLE) ne {}} {
+  set table [open $::env(CLOCK_TABLE) w]
+  puts $table "# clock arrivals of $::env(IN_DB) at the $corner corner, written by scripts/clock_spread.tcl"
+}
+
 foreach key {0 1 2 3 fabric} {
   set ungated {}
   set gated {}
@@ -140,6 +149,19 @@ foreach key {0 1 2 3 fabric} {
       [expr {$arrival - $reference}] $key]
     worse [expr {$arrival - $reference}] "bank $name"
   }
+  if {$table ne {}} {
+    puts $table [format "group %s %.2f" $key $average]
+    puts $table [format "ungated %s %.2f" $key $reference]
+    dict for {gate values} $branches {
+      puts $table [format "branch %s %.2f" $gate [mean $values]]
+    }
+    foreach {name arrival} $banks {
+      puts $table [format "bank %s %.2f" $name $arrival]
+    }
+  }
+}
+if {$table ne {}} {
+  close $table
 }
 set spread [expr {[tcl::mathfunc::max {*}$group_means] - [tcl::mathfunc::min {*}$group_means]}]
 puts [format "clock: farthest from its group's ungated mean: %s, %+.1f ps" [lindex $worst 1] [lindex $worst 0]]
