@@ -92,6 +92,11 @@ built = "build/eco/handoff/*.lef"
 committed = "eco/views/*.lib"
 built = "build/eco/handoff/*.lib"
 
+# Spares and nets of the change, held equal to the lists that the patch writes
+[[rebuilt]]
+committed = "eco/lists/*.txt"
+built = "build/eco/lists/*.txt"
+
 # Bad inputs of the project's own checks
 # Each damages the change's final layout or its constraints in a copy, and the check
 # must then fail with its verdict line.
