@@ -22,7 +22,7 @@ ECO_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('
 ECO_BENCH    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['bench']['files']))")
 
 .PHONY: eco eco-src eco-synth eco-handoff eco-views eco-checks eco-handoff-reports eco-signoff eco-release eco-mutants eco-mutants-negative eco-reports \
-  eco-clock-held eco-clock-held-negative eco-lists eco-lists-commit
+  eco-clock-held eco-clock-held-negative eco-lists eco-lists-commit eco-picture
 
 # The hand-off views and the checks of the change run in a sub-make with BUILD=$(ECO_BUILD),
 # where the base rules already name the change's folders. The rules below are left out
@@ -239,12 +239,18 @@ eco-reports:
 	done; true
 	$(ECO_MAKE) path-summary SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef REPORTS_DIR=$(ECO_REPORTS)
 
+# Draw the change
+# The used spares and the new wiring of every rerouted net, over the placed cells.
+eco-picture: runs/eco_layout.png
+runs/eco_layout.png: $(ECO_FINAL)/$(TOP).gds $(ECO_PATCH)/spares.txt $(ECO_PATCH)/nets.txt scripts/eco_picture.py scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_FINAL)/$(TOP).def $(ECO_PATCH)/spares.txt $(ECO_PATCH)/nets.txt $@
+
 # Sign off the change
 eco-signoff: eco
 	$(MAKE) eco-handoff eco-lists
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS)
 	$(MAKE) eco-checks eco-clock-held-negative eco-mutants-negative
-	$(MAKE) eco-handoff-reports
+	$(MAKE) eco-handoff-reports eco-reports eco-picture
 
 eco-release:
 	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS)
