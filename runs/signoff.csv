@@ -14,3 +14,18 @@ galatia_iq,setup_slack_ns,0.049777
 galatia_iq,synth_cells,55668
 galatia_iq,timed_endpoints,30726
 galatia_iq,wire_length_um,631629
+galatia_iq_rev2,bench_dispatch_per_cycle,4
+galatia_iq_rev2,bench_issue_per_cycle,6
+galatia_iq_rev2,cell_area_um2,8899.43
+galatia_iq_rev2,core_area_um2,29924.6
+galatia_iq_rev2,die_area_um2,31470.5
+galatia_iq_rev2,excepted_endpoints,718
+galatia_iq_rev2,exceptions,9
+galatia_iq_rev2,hold_slack_ns,0.010145
+galatia_iq_rev2,max_delays_ns,3.611
+galatia_iq_rev2,period_ns,1.111
+galatia_iq_rev2,power_mw,29.9283
+galatia_iq_rev2,setup_slack_ns,0.017664
+galatia_iq_rev2,synth_cells,55777
+galatia_iq_rev2,timed_endpoints,30728
+galatia_iq_rev2,wire_length_um,633094
