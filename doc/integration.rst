@@ -8,14 +8,44 @@ staggered-clock scan in four groups and 16 chains. The behaviour behind the
 ports is in the *Galatia-IQ specification* and the *Galatia-IQ interface
 reference*. These notes give what you need to place the block in the core.
 
-Release 1.2 adds spare cells and a metal revision field to release 1.1's
-block, for later fixes made in the metal layers alone, and keeps its pins and
-outline. It is signed off: run r14, a whole rebuild of commit 525b3a5 from a
-clean checkout, gave SIGNOFF PASS with the project's own checks passing on
-the same layout, and the release run r15 caught every planted fault. The
-views in ``views/`` and in ``build/handoff/`` are those of r14. Figures
-tagged (r14) are release 1.2's, (r12) release 1.1's and (r06) release 1.0's,
-which stand where the outline, pins, grid and bumps are unchanged.
+Release 1.3 adds one control bit, CTRL.train_aged_disable, in the metal
+layers alone on release 1.2's placement, and reads metal revision 2. It is
+signed off: run r16, a whole rebuild from a clean checkout at commit 4abcb20,
+rebuilt release 1.2 with SIGNOFF PASS and the same figures as r14, then made
+the change and gave SIGNOFF PASS for it, with the project's own checks
+passing on both layouts. The views of release 1.3 are in ``eco/views/`` and
+``build/eco/handoff/``, those of release 1.2 in ``views/`` and
+``build/handoff/``. Figures tagged (r16) are release 1.3's, (r14) release
+1.2's, (r12) release 1.1's and (r06) release 1.0's, which stand where the
+outline, pins, grid and bumps are unchanged. Every figure tagged (r14) below
+holds for release 1.3 unless the changes list it.
+
+Changes in release 1.3
+----------------------
+
+* CTRL[4], ``train_aged_disable``, RW, resets to 0 on ``rst_n`` and is kept
+  through ``hresetn`` alone. With it low the block behaves exactly as
+  release 1.2, and CTRL still resets to 0x0000000F. With it high no
+  training slot is aged, so lookups take every bank cycle that they want
+  (*Galatia-IQ interface reference*, section *Registers*).
+* ID reads 0x47510002: the metal revision is 2, with ID[0] and ID[1] moved to
+  their partner tie cells.
+* The abstract is release 1.2's, byte for byte: the change keeps every cell
+  in its place, the pins and the outline, which the sign-off command's
+  frozen check holds to release 1.2's final layout (r16).
+* Every clock arrival is release 1.2's within 0.24 ps at SS and FF, so the
+  mean arrivals that you balance your tree to stay ``clk`` 264.7 ps at SS
+  and 172.3 ps at FF, ``hclk`` 160.6 and 100.6 ps (r16).
+* The timing models are rebuilt from the change's layout, and each is within
+  the model check's tolerance of flat timing, worst 0.3 ps optimistic and
+  14.3 ps pessimistic (r16). Use ``eco/views/`` for release 1.3. The worst
+  functional setup slack inside the block is +17.7 ps at SS (+49.8 in
+  release 1.2), on the new bit's path into CONFLICT_COUNT, and the worst
+  hold slack +10.1 ps at FF, as before (r16).
+* Power at the workload is 29.93 mW and the worst static drop 1.280%
+  (29.91 mW and 1.279% in release 1.2); shift drop is unchanged (r16).
+* The netlist, SPEF and GDS are the change's; the scan definition is
+  unchanged, and the used spare flop stays in its chain.
 
 Changes in release 1.2
 ----------------------
@@ -392,7 +422,10 @@ check holds the committed copies in ``views/`` equal to them.
 After sign-off and the project's checks, ``make handoff-reports`` adds the IR
 results of both modes and a comparison of each timing model with flat timing
 of the block. ``make views`` copies the abstract and the four timing models
-into ``views/``, where they are committed.
+into ``views/``, where they are committed. Release 1.3's views are made the
+same way from its final layout in ``build/eco/final/``: ``make eco-handoff``
+writes them into ``build/eco/handoff/`` and ``make eco-views`` copies the
+abstract and the models into ``eco/views/``.
 
 =====================  ===========================  ===========================
 View                   ``build/handoff/``           ``views/``

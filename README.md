@@ -14,64 +14,88 @@ integrated clock gates, and carries spare cells for fixes in metal only.
 
 <img src="runs/layout.png" alt="Layout of the routed block, cells coloured by unit, spare cells in yellow" width="560">
 
-**Release 1.2, signed off and released.** Release 1.2 adds 49 clusters of
-spare gates and spare scan flops over the logic and a metal revision field in
-ID[3:0] (specification, section *Spare cells*), and keeps release 1.1's pins
-and outline, which the sign-off command's frozen check holds to release 1.1's
-floorplan. One `make signoff` from a clean checkout with an empty build
-folder gave SIGNOFF PASS at commit 525b3a5 (run r14,
-`runs/r14_release12.rst`), with the locked limits, the outline goal, the power
-goal of at most 38.0 mW and the frozen pins judged, and every project check
-passed on the same layout, the spare check among them. The release run (r15)
-caught every planted fault. The figures below are r14's, and `views/` holds
-the models of this layout.
+**Release 1.3, signed off.** Release 1.3 adds CTRL bit 4,
+`train_aged_disable`, in the metal layers alone on release 1.2's placement
+and routed database, and sets the metal revision to 2, so ID reads
+0x47510002 (specification, section *Metal-only change of release 1.3*). It
+takes 44 spare cells in 11 clusters, reroutes 119 nets with every other net
+held, and adds, removes, moves and resizes no cell. One `make signoff` from a
+clean checkout with an empty build folder, at commit 4abcb20 (run r16,
+`runs/r16_release13.rst`), rebuilt release 1.2 and gave SIGNOFF PASS for it
+with its record equal to r14's, then built the change and gave SIGNOFF PASS
+for its own configuration, `signoff/galatia_iq_rev2.toml`, with the frozen
+base layers, pins and outline, the power goal and the bound on rerouted nets
+judged. Every project check passed on both layouts. The figures below are
+r16's for release 1.3; `eco/views/` holds its models and `views/` release
+1.2's. The release run of both configurations is r17.
 
 | Release | Commit | Runs | State |
 |---|---|---|---|
 | 1.0 | 19399d8 | r06 (`make signoff`), r07 (release) | signed off and released, 43.53 mW |
 | 1.1 | 238ab63 (layout, views), 6ce0d94 (record) | r12 (`make signoff`), r13 (release) | signed off and released, 30.10 mW |
 | 1.2 | 525b3a5 (layout, views), 5852c4d (record) | r14 (`make signoff`), r15 (release) | signed off and released, 29.91 mW |
+| 1.3 | 4abcb20 (layout, views), 7d0b4a5 (record) | r16 (`make signoff`), r17 (release) | metal revision 2 on release 1.2's placement, signed off, 29.93 mW |
 
 To build a release, check out its layout commit into an empty folder, link or
 make an empty `build/`, and run `make signoff`: 19399d8 for 1.0, 238ab63 for
-1.1 and 525b3a5 for 1.2. Release 1.2's frozen check builds release 1.1's
-floorplan from commit 238ab63, so the checkout needs the history, not a
-shallow clone.
+1.1, 525b3a5 for 1.2 and 4abcb20 for 1.2 with 1.3. Release 1.2's frozen
+check builds release 1.1's floorplan from commit 238ab63, so the checkout
+needs the history, not a shallow clone. Release 1.3 is built from release
+1.2's final database in the same run (`make eco-signoff`).
 
-| Target | Limit | Measured (r14) | State |
+<img src="runs/eco_layout.png" alt="Release 1.3: the used spares and the rerouted nets over the placed cells" width="560">
+
+| Target | Limit | Measured (r16, release 1.3) | State |
 |---|---|---|---|
-| Power at the workload (goal of 1.1) | at most 38.0 mW | 29.91 mW (30.10 in 1.1, 43.53 in 1.0) | closed, estimate (bank view) |
-| Setup at SS, func (900 MHz) | 0 ps slack | +49.8 ps | closed |
+| Power at the workload (goal of 1.1) | at most 38.0 mW | 29.93 mW (29.91 in 1.2) | closed, estimate (bank view) |
+| Setup at SS, func (900 MHz) | 0 ps slack | +17.7 ps, the new bit into CONFLICT_COUNT (+49.8 in 1.2) | closed, no path exception |
 | Setup at SS, shift (100 MHz) | 0 ps slack | +1,430.7 ps | closed, no path exception in shift |
-| Hold at SS and FF, func and shift | 0 ps slack | +10.1 ps (worst, FF) | closed |
+| Hold at SS and FF, func and shift | 0 ps slack | +10.1 ps (worst, FF); changed nets +19.6 ps at FF | closed |
 | Port budgets: rename 440, load 610, training 550, issue 500, AHB 1,250 ps | met | met (`slack`, `sdc`) | closed |
 | Clock skew at port registers | 5% or 30 ps | 23.2 ps | closed |
-| Group clock trees (own script) | 20 ps, group means, gated branches and bank pins | means 18.3 ps apart (SS), 9.6 (FF); branches within 11.3 ps; bank pins -9.8 to +0.5 ps | closed at 20 ps; the 15 ps aim of 1.2 missed by the means (open) |
-| Pins and outline of release 1.1 (goal of 1.2) | no change | 0 changes in pins, pin order, outline (`frozen`) | closed |
-| Mean clock arrival, within 5 ps of 1.1 (goal of 1.2) | clk 263.7/171.9, hclk 155.8/96.7 ps at SS/FF | clk 264.7/172.2, hclk 160.6/100.6 ps | closed, hclk 4.8 ps off |
-| Spare cells (own script, goal of 1.2) | the specification's tables, every register within 25 um | 49 clusters, 935 cells, farthest register 21.6 um | closed |
-| Functional hold buffers (goal of 1.2) | fewer than 2,300, port paths fewer than 1,167 | 2,121, of which 1,000 on port paths | met in count, not by a tree change (open) |
+| Base layers, pins and outline of 1.2 (goal of 1.3) | no change | 0 changes (`frozen`); 0 cells removed, resized or moved | closed |
+| Rerouted nets (goal of 1.3) | at most the change's 119 nets | 119 | closed |
+| Clock arrivals held (own script, goal of 1.3) | within 1 ps of 1.2 at SS and FF | largest change 0.24 ps | closed |
+| Group clock trees (own script) | 20 ps, group means, gated branches and bank pins | means 18.3 ps apart (SS), 9.6 (FF); branches within 11.3 ps; bank pins -10.0 to -0.8 ps | closed at 20 ps; the 15 ps aim of 1.2 missed by the means (open) |
+| Mean clock arrival (goal of 1.2) | within 5 ps of 1.1 | clk 264.7/172.3, hclk 160.6/100.6 ps at SS/FF | closed |
+| Spare cells (own script) | the specification's tables, at revision 2 with the used spares | 49 clusters, 44 used, revision 2 | closed |
+| New bench cases and named mutants (goal of 1.3) | pass; mutants caught | 12 of 12 runs on RTL and on the final netlist; 6 of 6 named mutants caught | closed |
 | Clock slew, capacitance, fanout | Liberty and SDC | 13 of 13 items, clock slew 43.7 ps | closed |
 | Sustained dispatch a cycle | 4.0 | 4.000 over 2,400 cycles | closed; 3.998 with 45% dependent micro-ops (weakness) |
 | Sustained issue a cycle | 6.0 | 6.000 over 112 cycles | closed; rests on few cycles (weakness) |
-| Size | about 50,000 cells | 55,668 synthesized, 65,596 placed | `ENTRIES` = 40 from the first count (r01) |
+| Size | about 50,000 cells | 55,777 synthesized (patched RTL), 65,596 placed | `ENTRIES` = 40 from the first count (r01) |
 | SLVT share (own script) | at most 25% | 6.12% | closed |
-| Static IR, func, bump model | 2.4% at the workload's power | 1.279% on the worst rail (29.9 mW) | closed, estimate (SRAM power) |
+| Static IR, func, bump model | 2.4% at the workload's power | 1.280% on the worst rail (29.9 mW) | closed, estimate (SRAM power) |
 | Static IR, shift at 50% toggle (own script) | 2.4% | 0.215% VDD, 0.196% VSS | closed, estimate |
 | DRC, LVS, routing, equivalence, crossings | no error | pass | closed |
 | Bench, gate simulation, coverage, mutants | bars of the command | pass; 29 of 30 and 20 of 20 mutants | closed by the bars; one survivor (weakness) |
-| Scan shift on the final netlist (own script) | all 16 chains | 16 of 16, shift-capture-shift clean | closed |
+| Scan shift on the final netlist (own script) | all 16 chains | 16 of 16, the used spare flop in its chain | closed |
 | Unknown control outputs after reset (own script) | none | none, and no unknown data output | closed |
 | Outline (locked goal) | at most 31,471 um2 | 31,471 um2, die 217.458 x 144.720 um | closed |
-| Utilization at the floorplan | 46% | 45.55% with the spare cells, 45.15% without | closed within the floorplan check's 0.5%, with the spares counted |
-| Hand-off views read back (own checks) | every view | LEF, 4 models, scan, SPEF, SDC, GDS | closed |
-| Timing models against flat timing (own check) | 5 ps or 3% optimistic, 20 ps or 5% pessimistic | worst 0.3 ps optimistic, 14.4 ps pessimistic | closed |
+| Hand-off views read back (own checks) | every view | LEF (equal to 1.2's), 4 models, scan, SPEF, SDC, GDS | closed |
+| Timing models against flat timing (own check) | 5 ps or 3% optimistic, 20 ps or 5% pessimistic | worst 0.3 ps optimistic, 14.3 ps pessimistic | closed |
 
 Open items and known weaknesses:
 
+* The new bit's worst path, through a bank's aged term and the lookup grants
+  into CONFLICT_COUNT's carry chain, leaves +17.7 ps at SS, 32.1 ps less than
+  release 1.2's worst. The spare flops of the registers clusters all hang on
+  group 1's tree, whose clock arrives about 47 ps after the counter's. No
+  setup or hold fix round was needed, so none was run.
+* The change rests on the sign-off command's `equiv` and `rtl` checks, which
+  passed. The flow's equivalence checker, run by hand on a development build
+  of the change's final netlist against the patched RTL, ended undecided.
+* The release 1.2 bench with only the ID value and the CTRL mask changed was
+  not run on its own; its runs, cases and assertions stand unchanged inside
+  the change's bench, which passed on the patched RTL and the final netlist.
+* The frozen check counts 2 cells added: the revision partners of ID[0] and
+  ID[1], unconnected in release 1.2's netlist. `base_layers` found every cell
+  in its place.
+* The bank clock gate enable lost 24 ps in release 1.3 (263.4 ps left); its
+  path was not traced.
 * The group clock means lie 18.3 ps apart at SS, within the spread check's
-  20 ps but over the 15 ps that release 1.2 aimed at, so that a later
-  metal-only change keeps 5 ps of the bar. Routing made group 1 17 ps later
+  20 ps but over the 15 ps that release 1.2 aimed at. Release 1.3 held every
+  clock arrival within 0.24 ps. Routing made group 1 17 ps later
   than the placement estimate that the tree is built on. A root buffer, clock
   trunks on M4 to M6 and root balancing on global routes were tried and
   dropped (`runs/r14_release12.rst`, builds e2 to e5).
