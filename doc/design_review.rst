@@ -646,9 +646,10 @@ spare check and its sign-off records.
      - serious
      - Taken. The bit is a disable that resets to 0, so a write of
        0x0000000F keeps release 1.2's behaviour.
-     - the release 1.2 bench, changed only in the ID value and the CTRL
-       read-back mask, on the patched RTL (``bench``) and on the change's
-       final netlist (``gatesim``) in the change's sign-off
+     - the change's bench, which keeps every run, case and assertion of
+       release 1.2's bench and changes only its ID value and CTRL read-back
+       mask, on the patched RTL (``bench``) and on the change's final
+       netlist (``gatesim``) in the change's sign-off (r16)
    * - One spare check cannot pass on both layouts from one specification.
        It reads the revision value and the spare tables from the
        specification's text, so release 1.2's layout fails with the value
