@@ -183,9 +183,29 @@ r14. Every group mean, gated branch and bank pin moved by 0.24 ps at most
 Run r17
 -------
 
-``make release`` on r16's build at the commit that adds r16's record, both
-configurations at the release bars, one after the other. Its summary lines
-follow this record's commit in ``runs/README.rst``.
+``make release`` on r16's build at commit 7d0b4a5, which adds r16's record
+of the change, its picture and its path reports, with ``make eco-lists`` run
+before it. Both configurations ran at the release bars, one after the other,
+in 80 minutes:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS galatia_iq: 32 passed; not applicable: antenna, levels
+
+   PASS  rebuilt      7 of 7 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  faults       6 of 6 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS galatia_iq_rev2: 32 passed; not applicable: antenna, levels
+
+The change's faults were planted on its own layout: ``scan_bypass``,
+``fabric_reset_tied``, ``slvt_heavy``, ``shift_overclock``, ``late_branch``
+and ``spare_loaded``, the last on ``spare_entries_0_nand_0``, a spare that the
+change does not use. Its ``rebuilt`` check holds ``eco/views/`` and
+``eco/lists/`` to the files that r16 built.
 
 What was not done
 -----------------

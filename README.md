@@ -14,7 +14,7 @@ integrated clock gates, and carries spare cells for fixes in metal only.
 
 <img src="runs/layout.png" alt="Layout of the routed block, cells coloured by unit, spare cells in yellow" width="560">
 
-**Release 1.3, signed off.** Release 1.3 adds CTRL bit 4,
+**Release 1.3, signed off and released.** Release 1.3 adds CTRL bit 4,
 `train_aged_disable`, in the metal layers alone on release 1.2's placement
 and routed database, and sets the metal revision to 2, so ID reads
 0x47510002 (specification, section *Metal-only change of release 1.3*). It
@@ -27,14 +27,15 @@ for its own configuration, `signoff/galatia_iq_rev2.toml`, with the frozen
 base layers, pins and outline, the power goal and the bound on rerouted nets
 judged. Every project check passed on both layouts. The figures below are
 r16's for release 1.3; `eco/views/` holds its models and `views/` release
-1.2's. The release run of both configurations is r17.
+1.2's. The release run r17 passed both configurations at the release bars,
+with every planted fault caught and both records equal.
 
 | Release | Commit | Runs | State |
 |---|---|---|---|
 | 1.0 | 19399d8 | r06 (`make signoff`), r07 (release) | signed off and released, 43.53 mW |
 | 1.1 | 238ab63 (layout, views), 6ce0d94 (record) | r12 (`make signoff`), r13 (release) | signed off and released, 30.10 mW |
 | 1.2 | 525b3a5 (layout, views), 5852c4d (record) | r14 (`make signoff`), r15 (release) | signed off and released, 29.91 mW |
-| 1.3 | 4abcb20 (layout, views), 7d0b4a5 (record) | r16 (`make signoff`), r17 (release) | metal revision 2 on release 1.2's placement, signed off, 29.93 mW |
+| 1.3 | 4abcb20 (layout, views), 7d0b4a5 (record) | r16 (`make signoff`), r17 (release) | metal revision 2 on release 1.2's placement, signed off and released, 29.93 mW |
 
 To build a release, check out its layout commit into an empty folder, link or
 make an empty `build/`, and run `make signoff`: 19399d8 for 1.0, 238ab63 for
