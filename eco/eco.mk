@@ -16,7 +16,7 @@ ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # ECO_SCRIPTS names another folder that holds patch.tcl, route.tcl and final.tcl.
 ECO_SCRIPTS  ?= eco
-ECO_HELPERS  := $(wildcard $(ECO_SCRIPTS)/*.py)
+ECO_PYTHON  := $(wildcard $(ECO_SCRIPTS)/*.py)
 ECO_DESIGN   := eco/design.json
 ECO_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 ECO_BENCH    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['bench']['files']))")
@@ -80,7 +80,7 @@ $(ECO_SYNTH)/$(TOP).v: $(ECO_SYNTH)/inputs.sha256
 # Map the change onto spare cells
 # The plan finds the change's nets in release 1.2's final netlist by their function, and the
 # patch maps it onto the nearest unused spares of the final database.
-$(ECO_PATCH)/inputs.sha256: FORCE $(FINAL)/$(TOP).gds $(ECO_SYNTH)/$(TOP).v $(ECO_SCRIPTS)/patch.tcl $(ECO_HELPERS) $(LOAD)
+$(ECO_PATCH)/inputs.sha256: FORCE $(FINAL)/$(TOP).gds $(ECO_SYNTH)/$(TOP).v $(ECO_SCRIPTS)/patch.tcl $(ECO_PYTHON) $(LOAD)
 	$(call eco_hash,$(FINAL)/$(TOP).odb $(FINAL)/$(TOP).v)
 $(ECO_PATCH)/$(TOP).def: $(ECO_PATCH)/inputs.sha256
 	@echo "eco: plan and patch of $(FINAL)/$(TOP).odb"
@@ -94,7 +94,7 @@ $(ECO_PATCH)/$(TOP).def: $(ECO_PATCH)/inputs.sha256
 $(ECO_PATCH)/nets.txt $(ECO_PATCH)/spares.txt: $(ECO_PATCH)/$(TOP).def ;
 
 # Route the changed nets
-$(ECO_ROUTE)/inputs.sha256: FORCE $(ECO_PATCH)/$(TOP).def $(ECO_PATCH)/nets.txt $(ECO_SCRIPTS)/route.tcl $(ECO_HELPERS) $(LOAD)
+$(ECO_ROUTE)/inputs.sha256: FORCE $(ECO_PATCH)/$(TOP).def $(ECO_PATCH)/nets.txt $(ECO_SCRIPTS)/route.tcl $(ECO_PYTHON) $(LOAD)
 	$(call input_hash)
 $(ECO_ROUTE)/$(TOP).def: $(ECO_ROUTE)/inputs.sha256
 	@echo "eco: routing the nets of $(ECO_PATCH)/nets.txt"
