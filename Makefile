@@ -196,12 +196,10 @@ include scripts/reports.mk
 include scripts/activity.mk
 include scripts/density.mk
 include scripts/frozen.mk
-include eco/eco.mk
 
 # Continuous integration
 # The bench with its coverage and mutants, the flow through placement with its checks and
-# the equivalence proof, the floorplan targets, the early sign-off of the placed design,
-# and the bench of release 1.3 on the patched sources.
+# the equivalence proof, the floorplan targets, and the early sign-off of the placed design.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 8
 
@@ -212,29 +210,24 @@ ci:
 	$(MAKE) place ci-flow check-floorplan
 	@echo "ci: early sign-off of the placed design"
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
-	@echo "ci: bench of release 1.3 on the patched sources"
-	$(MAKE) eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco_bench
 
 # Sign off
 # Rebuilds every stage to GDS and the hand-off views, which the sign-off command
 # compares with the committed ones, and release 1.1's floorplan, to which it holds
 # the pins and outline. Then it runs the command, the project's own checks on the
 # final layout, and last the reports that read the command's parasitics and drop
-# results. The metal-only change of release 1.3 follows, on the layout just signed off.
+# results.
 signoff: final bumps frozen-start
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks clock-spread SPREAD_DB=$(FINAL)/$(TOP).odb SCAN_NETLIST=$(FINAL)/$(TOP).v \
 	  SLVT_DESIGN=$(FINAL)/$(TOP).def IR_DB=$(FINAL)/$(TOP).odb
+	$(MAKE) named-mutants-negative
 	$(MAKE) handoff-reports handoff-negative cell-growth hold-causes path-summary pictures
-	$(MAKE) eco-signoff
 
 # Release
 # Runs the sign-off command at its release bars on the build that make signoff left,
-# which also plants the faults of the project's own checks, for release 1.2 and then for
-# the change of release 1.3.
+# which also plants the faults of the project's own checks.
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
-	$(MAKE) eco-release
 .PHONY: ci signoff release

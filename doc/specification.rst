@@ -1028,8 +1028,9 @@ driven by a tie cell of its own (``iq_tie_cell``), which synthesis and
 placement keep, and the spare stage fixes each one in place with a spare tie
 cell of the other value beside it (``spare_revision_B_tiehi`` or
 ``spare_revision_B_tielo``). A metal-only change flips a bit by moving its
-load from one tie cell to the other. In release 1.2 the field reads 1, so
-the ID register still reads 0x47510001.
+load from one tie cell to the other. Release 1.2 tied the field to 1, and the
+metal-only change of release 1.3 moved it to 2. From release 2.0 the base
+layers tie it to 2 with no spare used, so the ID register reads 0x47510002.
 
 Metal-only change of release 1.3
 --------------------------------

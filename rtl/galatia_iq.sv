@@ -129,6 +129,7 @@ module galatia_iq (
   logic                  starve_enable;
   logic                  predict_enable;
   logic                  train_enable;
+  logic                  train_aged_disable;
   logic [1:0]            lmc_thresh;
   logic [1:0]            bf_thresh;
   logic [5:0]            starve_limit;
@@ -203,6 +204,7 @@ module galatia_iq (
     .tr_branch_feed  (tr_branch_feed),
     .predict_enable  (predict_enable),
     .train_enable    (train_enable),
+    .train_aged_disable (train_aged_disable),
     .lmc_thresh      (lmc_thresh),
     .bf_thresh       (bf_thresh),
     .d1_seq          (d1_seq),
@@ -396,6 +398,7 @@ module galatia_iq (
     .starve_enable   (starve_enable),
     .predict_enable  (predict_enable),
     .train_enable    (train_enable),
+    .train_aged_disable (train_aged_disable),
     .lmc_thresh      (lmc_thresh),
     .bf_thresh       (bf_thresh),
     .starve_limit    (starve_limit),

@@ -18,6 +18,7 @@ module iq_predictor #(parameter int ENTRIES = 40) (
   input  logic [1:0]   tr_branch_feed,
   input  logic         predict_enable,
   input  logic         train_enable,
+  input  logic         train_aged_disable,
   input  logic [1:0]   lmc_thresh,
   input  logic [1:0]   bf_thresh,
   input  logic [2:0]   d1_seq,
@@ -210,7 +211,7 @@ module iq_predictor #(parameter int ENTRIES = 40) (
     // Find the training slots that ask for their bank
     for (int b = 0; b < 8; b++) begin
       train_waiting[b] = (train_state[b] == READ) || (train_state[b] == WRITE);
-      train_aged[b] = train_waiting[b] & train_age[b][4];
+      train_aged[b] = train_waiting[b] & train_age[b][4] & ~train_aged_disable;
     end
 
     // Pick the lowest lookup of each bank

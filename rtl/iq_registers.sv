@@ -16,6 +16,7 @@ module iq_registers (
   output logic        starve_enable,
   output logic        predict_enable,
   output logic        train_enable,
+  output logic        train_aged_disable,
   output logic [1:0]  lmc_thresh,
   output logic [1:0]  bf_thresh,
   output logic [5:0]  starve_limit,
@@ -31,7 +32,7 @@ module iq_registers (
   input  logic        init_done
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4751_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4751_0002;
   localparam logic [3:0]  REVISION = ID_VALUE[3:0];
 
   localparam logic [3:0] INDEX_ID     = 4'd0;
@@ -122,7 +123,7 @@ module iq_registers (
   always_comb begin
     case (index)
       INDEX_ID:     read_value = {ID_VALUE[31:4], revision};
-      INDEX_CTRL:   read_value = {28'd0, train_enable, predict_enable, starve_enable, crit_enable};
+      INDEX_CTRL:   read_value = {27'd0, train_aged_disable, train_enable, predict_enable, starve_enable, crit_enable};
       INDEX_THRESH: read_value = {18'd0, starve_limit, 2'd0, bf_thresh, 2'd0, lmc_thresh};
       INDEX_STATUS: read_value = {31'd0, init_done};
       4'd4:         read_value = counter_q[0];
@@ -153,6 +154,7 @@ module iq_registers (
       starve_enable  <= 1'b1;
       predict_enable <= 1'b1;
       train_enable   <= 1'b1;
+      train_aged_disable <= 1'b0;
       lmc_thresh     <= 2'd2;
       bf_thresh      <= 2'd2;
       starve_limit   <= 6'd32;
@@ -162,6 +164,7 @@ module iq_registers (
         starve_enable  <= hs_wdata[1];
         predict_enable <= hs_wdata[2];
         train_enable   <= hs_wdata[3];
+        train_aged_disable <= hs_wdata[4];
       end
       if (index == INDEX_THRESH) begin
         lmc_thresh   <= hs_wdata[1:0];

@@ -19,7 +19,7 @@ SPARES_USED   ?=
 NEGATIVE_DIR   = $(CHECKS_DIR)/negative
 
 CHECKS := check-scan-shift check-reset-x check-slvt check-ir-shift check-spares
-.PHONY: checks check-negative late-branch spare-loaded $(CHECKS)
+.PHONY: checks check-negative late-branch spare-loaded named-mutants named-mutants-negative $(CHECKS)
 
 checks: $(CHECKS)
 
@@ -117,3 +117,21 @@ spare-loaded:
 	  $(call layout,tests/cases/spare_loaded.tcl,$(NEGATIVE_DIR)) || { tail -3 $(NEGATIVE_DIR)/spare_loaded.out; exit 1; }
 	@grep -h '^spare_loaded:' $(NEGATIVE_DIR)/spare_loaded.log
 	@mv $(LOADED_OUT).new $(LOADED_OUT)
+
+# Run the named mutants
+# Each mutant in tests/cases/mutants/, applied to a copy of rtl/, tb/ and model/, must fail
+# a run of the bench. They cover CTRL.train_aged_disable and
+# the revision field, and two that the sign-off command's draw left out.
+MUTANTS_DIR ?= $(CHECKS_DIR)/named_mutants
+named-mutants:
+	@echo "check: named mutants"
+	rm -rf $(MUTANTS_DIR) && mkdir -p $(MUTANTS_DIR)
+	SIMULATOR='$(SIMULATOR)' python3 scripts/named_mutants.py --out $(MUTANTS_DIR)/runs
+
+# Fail on a mutant that changes nothing
+named-mutants-negative: named-mutants
+	@echo "check: named mutants on a mutant that changes nothing, where the runner must fail"
+	@if SIMULATOR='$(SIMULATOR)' python3 scripts/named_mutants.py --out $(MUTANTS_DIR)/inert \
+	  tests/cases/mutant_inert.patch > $(MUTANTS_DIR)/inert.log 2>&1; then \
+	  cat $(MUTANTS_DIR)/inert.log; echo "check: the mutant runner passed a mutant that changes nothing"; exit 1; fi
+	@grep -h '^FAIL' $(MUTANTS_DIR)/inert.log || { cat $(MUTANTS_DIR)/inert.log; echo "check: the mutant runner gave no verdict"; exit 1; }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Mutants of the metal-only change
+# Named mutants of the RTL
 
 import argparse
 import json
@@ -12,7 +12,7 @@ from pathlib import Path
 
 from netlist_sim import ROOT, CheckError, log, simulator_command, write_cell_library
 
-TAG = "eco_mutants"
+TAG = "named_mutants"
 KIT_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\w+\s*\(", re.M)
 
 
@@ -44,15 +44,15 @@ def run_bench(copy, design, cells, timeout_s):
     return None
 
 
-# Copy the patched sources and apply one mutant
-def make_copy(src, out, patch):
+# Copy the sources and apply one mutant
+def make_copy(src, design_list, out, patch):
     copy = out / (patch.stem if patch else "unmutated")
     if copy.exists():
         shutil.rmtree(copy)
     copy.mkdir(parents=True)
     for name in ("rtl", "tb", "model"):
         shutil.copytree(src / name, copy / name)
-    shutil.copy(src / "design.json", copy / "design.json")
+    shutil.copy(design_list, copy / "design.json")
     if patch:
         result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-i", str(patch.resolve())], cwd=copy,
                                 capture_output=True, text=True)
@@ -63,33 +63,36 @@ def make_copy(src, out, patch):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--src", required=True, help="folder with rtl/, tb/, model/ and design.json, patched")
+    parser.add_argument("--src", default=str(ROOT), help="folder with rtl/, tb/ and model/")
+    parser.add_argument("--design", default="design.json", help="design list, whose first clock sets the period")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
-    parser.add_argument("patches", nargs="*", help="mutant patches (default: eco/mutants/*.patch)")
+    parser.add_argument("patches", nargs="*", help="mutant patches (default: tests/cases/mutants/*.patch)")
     args = parser.parse_args()
     src = Path(args.src).resolve()
     out = Path(args.out).resolve()
-    patches = [Path(p) for p in args.patches] or sorted((ROOT / "eco" / "mutants").glob("*.patch"))
+    patches = [Path(p) for p in args.patches] or sorted((ROOT / "tests" / "cases" / "mutants").glob("*.patch"))
     if not patches:
         raise CheckError("no mutant patches")
-    design = json.loads((src / "design.json").read_text())
+    design_list = Path(args.design).resolve()
+    design = json.loads(design_list.read_text())
 
     # model the kit cells that the RTL instantiates
     masters = sorted({m for name in design["files"] for m in KIT_CELL.findall((src / name).read_text())})
     cells, _, _ = write_cell_library(masters, out / "cells", 0.01)
-    log(TAG, f"{len(patches)} mutants, {len(design['bench']['plusargs'])} runs each, kit cells {', '.join(masters)}")
+    log(TAG, f"{len(patches)} mutants, {len(design['bench']['plusargs'])} runs each at clk {design['clocks'][0]['period_ns']} ns, "
+             f"kit cells {', '.join(masters)}")
 
     # every run must pass without a mutant
     log(TAG, "unmutated sources")
-    failure = run_bench(make_copy(src, out, None), design, cells, args.timeout)
+    failure = run_bench(make_copy(src, design_list, out, None), design, cells, args.timeout)
     if failure:
         raise CheckError(f"the unmutated bench does not pass: {failure}")
 
     survivors = []
     for patch in patches:
         log(TAG, f"mutant {patch.stem}")
-        failure = run_bench(make_copy(src, out, patch), design, cells, args.timeout)
+        failure = run_bench(make_copy(src, design_list, out, patch), design, cells, args.timeout)
         if failure:
             log(TAG, f"{patch.stem}: caught, {failure}")
         else:
