@@ -3,7 +3,18 @@
 TOP      := galatia_iq
 BUILD    ?= build/flow
 THREADS  := 8
-RTL      ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Speed grade
+# The layout is built at the 1.0 GHz grade. GRADE=900mhz builds it at release 1.3's
+# grade. The constraints take the period and port budgets from constraints/grade.tcl,
+# and the bench runs take the core period from the grade's design list.
+GRADE ?= 1ghz
+DESIGN_LIST := $(if $(filter 1ghz,$(GRADE)),design_1ghz.json,design.json)
+CORE_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_LIST)'))['clocks'][0]['period_ns'])")
+GRADE_TCL := constraints/grade.tcl
+export GRADE
+
+RTL      ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_LIST)'))['files']))")
 FLOW_SDC ?= constraints/flow.sdc
 FUNC_SDC ?= constraints/func.sdc
 export FLOW_CONFIG := flow/config.tcl
@@ -16,18 +27,18 @@ STAGES := synth floorplan grid ir replace global spares scan place report cts ro
 .DELETE_ON_ERROR:
 
 # Hash stage inputs
-# A stage is redone when the content of its inputs changes, not their dates, so each keeps a
-# hash of them that is rewritten only when it differs.
+# A stage is redone when the content of its inputs or the grade changes, not their dates,
+# so each keeps a hash of them that is rewritten only when it differs.
 define input_hash
 	@mkdir -p $(dir $@)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo '$(TOOL_VERSIONS) grade $(GRADE)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 LOAD := flow/load.tcl $(FLOW_CONFIG)
 
 # Synthesize
-$(BUILD)/synth/inputs.sha256: FORCE $(RTL) $(FLOW_SDC) tools/synth.tcl $(FLOW_CONFIG)
+$(BUILD)/synth/inputs.sha256: FORCE $(RTL) $(FLOW_SDC) $(GRADE_TCL) tools/synth.tcl $(FLOW_CONFIG)
 	$(call input_hash)
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	@echo "flow: synthesis"
@@ -35,7 +46,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	@grep -h 'FLOW-040' $(@D)/synth.log
 
 # Plan floor
-$(BUILD)/floorplan/inputs.sha256: FORCE $(BUILD)/synth/$(TOP).v $(FLOW_SDC) flow/floorplan.tcl $(LOAD)
+$(BUILD)/floorplan/inputs.sha256: FORCE $(BUILD)/synth/$(TOP).v $(FLOW_SDC) $(GRADE_TCL) flow/floorplan.tcl $(LOAD)
 	$(call input_hash)
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 	@echo "flow: floorplan"
@@ -50,7 +61,7 @@ $(BUILD)/grid/$(TOP).odb: $(BUILD)/grid/inputs.sha256
 	IN_DB=$(BUILD)/floorplan/$(TOP).odb $(call layout,flow/grid.tcl,$(@D))
 
 # Estimate drop
-$(BUILD)/ir/inputs.sha256: FORCE $(BUILD)/grid/$(TOP).odb $(FLOW_SDC) flow/ir.tcl $(LOAD)
+$(BUILD)/ir/inputs.sha256: FORCE $(BUILD)/grid/$(TOP).odb $(FLOW_SDC) $(GRADE_TCL) flow/ir.tcl $(LOAD)
 	$(call input_hash)
 $(BUILD)/ir/ir.rpt: $(BUILD)/ir/inputs.sha256
 	@echo "flow: drop estimate"
@@ -66,7 +77,7 @@ $(BUILD)/replace/$(TOP).odb: $(BUILD)/replace/inputs.sha256
 	@grep -h '^flow:' $(@D)/replace.log
 
 # Place globally
-$(BUILD)/global/inputs.sha256: FORCE $(BUILD)/replace/$(TOP).odb $(FLOW_SDC) flow/global.tcl tools/hooks.tcl $(LOAD)
+$(BUILD)/global/inputs.sha256: FORCE $(BUILD)/replace/$(TOP).odb $(FLOW_SDC) $(GRADE_TCL) flow/global.tcl tools/hooks.tcl $(LOAD)
 	$(call input_hash)
 $(BUILD)/global/$(TOP).odb: $(BUILD)/global/inputs.sha256
 	@echo "flow: global placement"
@@ -90,7 +101,7 @@ $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha256
 	@grep -h '^flow:' $(@D)/scan.log
 
 # Place in detail
-$(BUILD)/place/inputs.sha256: FORCE $(BUILD)/scan/$(TOP).odb $(FLOW_SDC) flow/place.tcl tools/hooks.tcl $(LOAD)
+$(BUILD)/place/inputs.sha256: FORCE $(BUILD)/scan/$(TOP).odb $(FLOW_SDC) $(GRADE_TCL) flow/place.tcl tools/hooks.tcl $(LOAD)
 	$(call input_hash)
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	@echo "flow: detailed placement"
@@ -98,7 +109,7 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	@grep -h 'worst slack\|Design area' $(@D)/place.log
 
 # Report functional timing
-$(BUILD)/report/inputs.sha256: FORCE $(BUILD)/place/$(TOP).odb $(FUNC_SDC) flow/report.tcl tools/hooks.tcl $(LOAD)
+$(BUILD)/report/inputs.sha256: FORCE $(BUILD)/place/$(TOP).odb $(FUNC_SDC) $(GRADE_TCL) flow/report.tcl tools/hooks.tcl $(LOAD)
 	$(call input_hash)
 $(BUILD)/report/timing.rpt: $(BUILD)/report/inputs.sha256
 	@echo "flow: timing report"
@@ -106,7 +117,7 @@ $(BUILD)/report/timing.rpt: $(BUILD)/report/inputs.sha256
 	@grep -h '^flow:' $(@D)/report.log
 
 # Build clock trees and repair
-$(BUILD)/cts/inputs.sha256: FORCE $(BUILD)/place/$(TOP).odb $(FLOW_SDC) flow/cts.tcl tools/hooks.tcl $(LOAD)
+$(BUILD)/cts/inputs.sha256: FORCE $(BUILD)/place/$(TOP).odb $(FLOW_SDC) $(GRADE_TCL) flow/cts.tcl tools/hooks.tcl $(LOAD)
 	$(call input_hash)
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
 	@echo "flow: clock tree and repair"
@@ -114,7 +125,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
 	@grep -h '^flow:\|worst slack\|Design area' $(@D)/cts.log
 
 # Route
-$(BUILD)/route/inputs.sha256: FORCE $(BUILD)/cts/$(TOP).odb $(FLOW_SDC) flow/route.tcl tools/hooks.tcl $(LOAD)
+$(BUILD)/route/inputs.sha256: FORCE $(BUILD)/cts/$(TOP).odb $(FLOW_SDC) $(GRADE_TCL) flow/route.tcl tools/hooks.tcl $(LOAD)
 	$(call input_hash)
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	@echo "flow: routing"
@@ -136,7 +147,7 @@ $(FINAL)/$(TOP).gds: $(FINAL)/inputs.sha256
 # Time each mode and corner
 # The final views are timed in the sign-off modes, one corner a session.
 MODES := func shift
-$(FINAL)/timing_%.rpt: $(FINAL)/$(TOP).gds flow/timing.tcl $(FUNC_SDC) constraints/shift.sdc
+$(FINAL)/timing_%.rpt: $(FINAL)/$(TOP).gds flow/timing.tcl $(FUNC_SDC) $(GRADE_TCL) constraints/shift.sdc
 	@mkdir -p $(@D)/timing_$*
 	@for mode in $(MODES); do \
 	  echo "flow: final timing, $$mode mode, $* corner"; \
@@ -198,28 +209,35 @@ include scripts/density.mk
 include scripts/frozen.mk
 
 # Continuous integration
-# The bench with its coverage and mutants, the flow through placement with its checks and
-# the equivalence proof, the floorplan targets, and the early sign-off of the placed design.
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_JOBS   ?= 8
+# Lock, design and bench of both grades, with coverage and mutants once at the grade of
+# release 1.3, the flow through placement at the 1.0 GHz grade with its checks and the
+# equivalence proof, the floorplan targets, and the early sign-off of the placed design
+# in both configurations.
+SIGNOFF_CONFIG      := signoff/$(TOP).toml
+SIGNOFF_CONFIG_1GHZ := signoff/$(TOP)_1ghz.toml
+SIGNOFF_JOBS        ?= 8
 
 ci:
-	@echo "ci: bench, coverage and mutants"
+	@echo "ci: bench, coverage and mutants at 900 MHz"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
-	@echo "ci: flow through placement"
+	@echo "ci: bench at 1.0 GHz"
+	signoff run $(SIGNOFF_CONFIG_1GHZ) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench_1ghz
+	@echo "ci: flow through placement at the $(GRADE) grade"
 	$(MAKE) place ci-flow check-floorplan
 	@echo "ci: early sign-off of the placed design"
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG_1GHZ) --early $(BUILD)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early_1ghz
 
 # Sign off
 # Rebuilds every stage to GDS and the hand-off views, which the sign-off command
 # compares with the committed ones, and release 1.1's floorplan, to which it holds
-# the pins and outline. Then it runs the command, the project's own checks on the
-# final layout, and last the reports that read the command's parasitics and drop
-# results.
+# the pins and outline. Then it runs the command in both configurations, the
+# project's own checks on the final layout, the named mutants, and last the reports
+# that read the command's parasitics and drop results.
 signoff: final bumps frozen-start
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG_1GHZ) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks clock-spread SPREAD_DB=$(FINAL)/$(TOP).odb SCAN_NETLIST=$(FINAL)/$(TOP).v \
 	  SLVT_DESIGN=$(FINAL)/$(TOP).def IR_DB=$(FINAL)/$(TOP).odb
 	$(MAKE) named-mutants-negative
@@ -230,4 +248,5 @@ signoff: final bumps frozen-start
 # which also plants the faults of the project's own checks.
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG_1GHZ) --release -j $(SIGNOFF_JOBS)
 .PHONY: ci signoff release

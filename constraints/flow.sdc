@@ -3,8 +3,11 @@
 # Units of the cell library
 set_units -time ps -capacitance fF
 
+# Speed grade
+source [file join [file dirname [info script]] grade.tcl]
+
 # Core clock
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period [dict get $grade core_period] [get_ports clk]
 
 # Fabric clock
 create_clock -name hclk -period 2500 [get_ports hclk]
@@ -119,29 +122,29 @@ set fabric [at_mean_arrival $fabric_clock]
 # Rename dispatch
 set dispatch [get_ports {rn_valid rn_src1_tag rn_src1_ready rn_src2_tag rn_src2_ready rn_dst_tag
                          rn_dst_valid rn_port rn_latency rn_uop_id rn_seq rn_flush}]
-set_input_delay {*}$core(1) -max 440 $dispatch
+set_input_delay {*}$core(1) -max [dict get $grade rename_in] $dispatch
 set_input_delay {*}$core(1) -min 0 $dispatch
-set_output_delay {*}$core(1) -max 500 [get_ports rn_ready]
+set_output_delay {*}$core(1) -max [dict get $grade rename_ready_out] [get_ports rn_ready]
 set_output_delay {*}$core(1) -min 0 [get_ports rn_ready]
 
 # Lookahead PC
-set_input_delay {*}$core(0) -max 440 [get_ports rn_la_*]
+set_input_delay {*}$core(0) -max [dict get $grade rename_in] [get_ports rn_la_*]
 set_input_delay {*}$core(0) -min 0 [get_ports rn_la_*]
 
 # Load wakeup
-set_input_delay {*}$core(1) -max 610 [get_ports ld_*]
+set_input_delay {*}$core(1) -max [dict get $grade load_in] [get_ports ld_*]
 set_input_delay {*}$core(1) -min 0 [get_ports ld_*]
 
 # Retirement training
-set_input_delay {*}$core(0) -max 550 [get_ports tr_*]
+set_input_delay {*}$core(0) -max [dict get $grade training_in] [get_ports tr_*]
 set_input_delay {*}$core(0) -min 0 [get_ports tr_*]
 
 # Issue
-set_output_delay {*}$core(3) -max 500 [get_ports iss_*]
+set_output_delay {*}$core(3) -max [dict get $grade issue_out] [get_ports iss_*]
 set_output_delay {*}$core(3) -min 0 [get_ports iss_*]
 
 # Core reset
-set_input_delay {*}$core(3) -max 500 [get_ports rst_n]
+set_input_delay {*}$core(3) -max [dict get $grade core_reset_in] [get_ports rst_n]
 set_input_delay {*}$core(3) -min 0 [get_ports rst_n]
 
 # AHB-Lite
@@ -261,7 +264,7 @@ set_false_path -hold -from [get_ports scan_en]
 # and write data are sampled only after the synchronized request is seen. Both
 # are bounded to one core period, so the data has settled before the core
 # samples it.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks $fabric_clock] -to [get_clocks $core_clocks]
+set_max_delay [dict get $grade core_period] -ignore_clock_latency -from [get_clocks $fabric_clock] -to [get_clocks $core_clocks]
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks $fabric_clock] -to [get_clocks $core_clocks]
 

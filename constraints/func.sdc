@@ -3,8 +3,11 @@
 # Units of the cell library
 set_units -time ps -capacitance fF
 
+# Speed grade
+source [file join [file dirname [info script]] grade.tcl]
+
 # Core clock
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period [dict get $grade core_period] [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -42,25 +45,25 @@ set core [at_mean_arrival clk]
 
 # Rename dispatch and lookahead PC
 set rename [get_ports rn_* -filter "direction == input"]
-set_input_delay {*}$core -max 440 $rename
+set_input_delay {*}$core -max [dict get $grade rename_in] $rename
 set_input_delay {*}$core -min 0 $rename
 
 # Load wakeup
-set_input_delay {*}$core -max 610 [get_ports ld_*]
+set_input_delay {*}$core -max [dict get $grade load_in] [get_ports ld_*]
 set_input_delay {*}$core -min 0 [get_ports ld_*]
 
 # Retirement training
-set_input_delay {*}$core -max 550 [get_ports tr_*]
+set_input_delay {*}$core -max [dict get $grade training_in] [get_ports tr_*]
 set_input_delay {*}$core -min 0 [get_ports tr_*]
 
 # Issue
-set_output_delay {*}$core -max 500 [get_ports iss_*]
+set_output_delay {*}$core -max [dict get $grade issue_out] [get_ports iss_*]
 set_output_delay {*}$core -min 0 [get_ports iss_*]
 
 # Core reset and rename flow control
-set_input_delay {*}$core -max 500 [get_ports rst_n]
+set_input_delay {*}$core -max [dict get $grade core_reset_in] [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_output_delay {*}$core -max 500 [get_ports rn_ready]
+set_output_delay {*}$core -max [dict get $grade rename_ready_out] [get_ports rn_ready]
 set_output_delay {*}$core -min 0 [get_ports rn_ready]
 
 # Fabric clock ports
@@ -133,7 +136,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # and write data are sampled only after the synchronized request is seen. Both
 # are bounded to one core period, so the data has settled before the core
 # samples it.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay [dict get $grade core_period] -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 

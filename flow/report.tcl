@@ -20,7 +20,7 @@ check_setup -verbose >> $report
 run_hook report
 
 set slack [sta::worst_slack -max]
-set period 1111
+set period [get_property [get_clocks clk] period]
 puts [format "flow: worst setup slack %.1f ps in func at the slow corner (%.1f%% of the period)" \
   $slack [expr {100.0 * $slack / $period}]]
 set file [open $stage_dir/summary.rpt w]

@@ -1,7 +1,7 @@
 # Clock gate activity
 
 ACTIVITY_DIR ?= build/gate_activity
-ACTIVITY_RTL  = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ACTIVITY_RTL  = $(RTL)
 
 .PHONY: gate-activity
 
@@ -19,7 +19,7 @@ gate-activity:
 	  scripts/clock_gate_model.sv $(ACTIVITY_RTL) tb/fakeram_256x64.sv model/galatia_iq_model.sv \
 	  tb/galatia_iq_tb.sv scripts/gate_activity.sv > $(ACTIVITY_DIR)/build.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/build.log; exit 1; }
 	@echo "activity: running the workload"
-	$(ACTIVITY_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=1.111 > $(ACTIVITY_DIR)/run.log
+	$(ACTIVITY_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=$(CORE_PERIOD_NS) > $(ACTIVITY_DIR)/run.log
 	@grep -q '^BENCH PASS' $(ACTIVITY_DIR)/run.log || { echo "activity: FAIL, the workload did not pass"; exit 1; }
 	@grep '^GATE' $(ACTIVITY_DIR)/run.log | tee $(ACTIVITY_DIR)/gate_activity.txt
 	@test $$(grep -c '^GATE' $(ACTIVITY_DIR)/gate_activity.txt) -ge 30 || { echo "activity: FAIL, monitor rows missing"; exit 1; }

@@ -2,6 +2,7 @@
 """Static drop results of both modes, with a drop map of each."""
 
 import argparse
+import json
 import os
 import re
 import struct
@@ -143,6 +144,9 @@ def main():
     # Read functional results
     bumps = read_text(args.bumps)
     workload, = find(r'^workload\s*=\s*"([^"]+)"', read_text(args.config), args.config)
+    design_list, = find(r'^design\s*=\s*"([^"]+)"', read_text(args.config), args.config)
+    clocks = json.loads(read_text(design_list))["clocks"]
+    core_hz = 1e9 / float(next(clock["period_ns"] for clock in clocks if clock["port"] == "clk"))
     activity_path = os.path.join(os.path.dirname(os.path.normpath(args.signoff_ir)), "activity", "activity.tcl")
     rates = []
     for line in read_text(activity_path).splitlines():
@@ -155,7 +159,7 @@ def main():
             rates.append(float(match.group(2)))
     if not rates:
         fail(f"{activity_path} holds no activity")
-    toggle = sum(rates) / len(rates) / 0.9e9
+    toggle = sum(rates) / len(rates) / core_hz
     func = {}
     for rail in ("VDD", "VSS"):
         log = read_text(os.path.join(args.signoff_ir, f"{rail}.log"))

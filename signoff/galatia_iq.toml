@@ -18,9 +18,11 @@ start = "build/frozen/galatia_iq.def"
 keep = ["pins", "pin_order", "outline"]
 
 # Modes
+# The functional mode reads the constraints at the 900 MHz grade. Shift is the same in both grades.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "900mhz" }
 
 [[mode]]
 name = "shift"

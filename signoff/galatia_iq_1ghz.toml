@@ -1,0 +1,78 @@
+# Galatia-IQ sign-off configuration, 1.0 GHz grade
+include = ["signoff/galatia_iq_1ghz.limits.toml", "signoff/galatia_iq.bumps.toml"]
+design = "design_1ghz.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/galatia_iq.v"
+def = "build/flow/final/galatia_iq.def"
+gds = "build/flow/final/galatia_iq.gds"
+
+# Pins and outline of release 1.1
+# Chip integration holds release 1.1's abstract, so its pins, their order on each edge,
+# and the die and core must not change. The start is that release's floorplan, which
+# make frozen-start rebuilds from its commit. It is read as DEF because the sign-off
+# command refuses the router's database (schema 0.139 against its 0.129).
+[frozen]
+start = "build/frozen/galatia_iq.def"
+keep = ["pins", "pin_order", "outline"]
+
+# Modes
+# The functional mode reads the constraints at the 1.0 GHz grade. Shift is the same in both grades.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { GRADE = "1ghz" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Predictor banks
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# Scan inserted by the layout scripts
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; functional mode holds scan_en low"
+
+# Register handshake between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.hs_req_q", "u_registers.hs_ack_q"]
+reason = "four-phase request and acknowledge of the register handshake, each through iq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.hs_addr_q", "u_ahb_slave.hs_write_q", "u_ahb_slave.hs_size_q", "u_ahb_slave.hs_wdata_q", "u_registers.hs_err_q", "u_registers.hs_rdata_q"]
+reason = "held by the side that owns them for the whole handshake and sampled only after the synchronized request or acknowledge"
+
+[power]
+workload = "test=workload"
+
+# Power target of release 1.1, 12.7% below release 1.0's 43.53 mW on the same
+# workload. The bank share of the saving rests on the bank view's clock energy.
+[[goal]]
+figure = "power_mw"
+max = 38.0
+
+# Inputs that the function does not use
+[[allow]]
+what = "unread_input"
+names = ["rn_la_pc[0]", "rn_la_pc[1]", "rn_la_pc[48]", "rn_la_pc[49]", "rn_la_pc[96]", "rn_la_pc[97]", "rn_la_pc[144]", "rn_la_pc[145]", "tr_pc[0]", "tr_pc[1]", "tr_pc[48]", "tr_pc[49]"]
+reason = "instructions are four bytes long, so the predictor hash starts at PC bit 2"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] decides whether a transfer is taken"
+
+# Lockup latches between scan groups
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a chain crosses from one scan group to the next, held by the launching group's clock"
