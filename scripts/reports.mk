@@ -80,15 +80,24 @@ cell-growth-negative:
 	  --stage final=tests/cases/growth_unknown.def; then echo "growth: a cell of no class passed"; exit 1; fi
 
 # Report worst paths by class
-# The block's worst path, the wakeup-select loop, the path class that set release 1.0's
-# worst slack, the clock gate enables and the bank pins, at SS with the sign-off's wires.
+# The final netlist is timed with the sign-off's wires. PATHS_DB names a placed database
+# instead, which the layout tool times with wires estimated from placement, as the flow's
+# timing report does. The report's header names the grade, which GRADE selects.
 PATHS_NETLIST ?= $(BUILD)/final/$(TOP).v
 PATHS_SPEF    ?= $(SPEF)
+PATHS_DB      ?=
+PATHS_DIR      = $(REPORTS_DIR)/paths
+PATHS_OUTPUTS  = REPORT=$(REPORTS_DIR)/path_summary.txt FULL_REPORT=$(REPORTS_DIR)/path_summary_full.txt SDC=$(FUNC_SDC)
+
 path-summary:
-	@mkdir -p $(REPORTS_DIR)/paths
-	@FLOW_CONFIG=$(FLOW_CONFIG) NETLIST=$(PATHS_NETLIST) SPEF=$(PATHS_SPEF) SDC=$(FUNC_SDC) \
-	  REPORT=$(REPORTS_DIR)/path_summary.txt \
-	  sta -threads $(THREADS) -no_splash -exit scripts/path_summary.tcl > $(REPORTS_DIR)/paths/sta.log 2>&1 || \
-	  { grep -v 'Warning 1212' $(REPORTS_DIR)/paths/sta.log | tail -20; echo "FAIL path_summary"; exit 1; }
-	@grep -h '^paths:' $(REPORTS_DIR)/paths/sta.log
+	@mkdir -p $(PATHS_DIR)
+ifeq ($(PATHS_DB),)
+	@FLOW_CONFIG=$(FLOW_CONFIG) NETLIST=$(PATHS_NETLIST) SPEF=$(PATHS_SPEF) $(PATHS_OUTPUTS) \
+	  sta -threads $(THREADS) -no_splash -exit scripts/path_summary.tcl > $(PATHS_DIR)/path_summary.log 2>&1 || \
+	  { grep -v 'Warning 1212' $(PATHS_DIR)/path_summary.log | tail -20; echo "FAIL path_summary"; exit 1; }
+else
+	@IN_DB=$(PATHS_DB) $(PATHS_OUTPUTS) $(call layout,scripts/path_summary.tcl,$(PATHS_DIR)) || \
+	  { grep -v 'STA-1122\|^read \|INFO' $(PATHS_DIR)/path_summary.out | tail -20; echo "FAIL path_summary"; exit 1; }
+endif
+	@grep -h '^paths:' $(PATHS_DIR)/path_summary.log
 	@cat $(REPORTS_DIR)/path_summary.txt
