@@ -542,9 +542,10 @@ def legend_entry(canvas, x, y, colour, label, size=12):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: layout_picture.py DEF NETLIST PNG")
-    def_file, netlist_file, png_file = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: layout_picture.py DEF NETLIST PNG [STAGE]")
+    def_file, netlist_file, png_file = sys.argv[1:4]
+    stage = sys.argv[4] if len(sys.argv) == 5 else "routed"
     masters = read_lef(lef_files())
     design = read_def(def_file)
     print(f"picture: {def_file} read, {len(design['components'])} components, {len(design['pins'])} pins, "
@@ -628,7 +629,7 @@ def main():
     # Write caption
     width = (die[2] - die[0]) / design["dbu"]
     height = (die[3] - die[1]) / design["dbu"]
-    canvas.text(f"Galatia-IQ, routed, die {width:.3f} x {height:.3f} um", 22, canvas.height - 20, 14, (0, 0, 0))
+    canvas.text(f"Galatia-IQ, {stage}, die {width:.3f} x {height:.3f} um", 22, canvas.height - 20, 14, (0, 0, 0))
     canvas.text("A logic cell takes the unit of the nearest registers that its output reaches (majority),", 22, 24, 10, (60, 60, 60))
     canvas.text(f"else of those feeding it. No supply grid, filler or decap. scripts/layout_picture.py, {def_file}",
                 22, 10, 10, (60, 60, 60))
