@@ -678,3 +678,114 @@ spare check and its sign-off records.
      - Taken. The clock nets are held as special wires while the changed
        nets are routed, and the spread is given before and after.
      - ``make clock-spread`` on the change's layout at SS and FF
+
+Review of the 1.0 GHz speed grade plan for release 2.0
+------------------------------------------------------
+
+Release 2.0 is a new base-layer layout of release 1.3's function, closed at
+1.0 GHz at SS, 0.63 V, 100 C, within release 1.2's outline and pins, with the
+testbench and the reference model held fixed while the RTL and the layout
+change for speed. The cases below were found by reading the plan for 2.0
+against release 1.3 and by trying the 1.0 GHz limits before they were fixed.
+Cases 5, 7 and 9 are closed by the closure to 2.0, the others by the
+preparation that builds both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - Draft limits for 1.0 GHz kept the 900 MHz port budgets (rename 440,
+       load 610, training 550, issue 500 ps) while the plan scaled them. An
+       SDC built to either figure fails one of the two grades, and
+       ``ld_cancel`` would keep 355 ps inside the block.
+     - serious
+     - Taken. The budgets of the ports on ``clk`` scale by 1.000/1.111 (396,
+       549, 495 and 450 ps, with ``rn_ready`` and ``rst_n`` at 450 ps), and
+       each grade's constraints take exactly its own figures from one grade
+       variable (specification, *Clocks, resets and modes*).
+     - ``sdc`` and ``slack`` of both configurations (early runs of both on
+       the placed trial r18, ``slack`` of the 1.0 GHz configuration on its
+       routed layout)
+   * - ``hresetn`` matches no port entry but the catch-all, so a catch-all
+       scaled to 450 ps would hold a port on the unchanged 400 MHz ``hclk``
+       to the core's budget.
+     - serious
+     - Taken. The catch-all stays at 500 ps for ``hresetn`` and the idle scan
+       ports, and ``rst_n`` and ``rn_ready`` have entries of their own ahead
+       of it.
+     - ``sdc`` of the 1.0 GHz configuration (r18, 25 of 25 items)
+   * - One design list and one SDC for two grades. The bench, the workload's
+       power and the drop take the clock from the design list, and the
+       power check wants the workload's clock within 1% of the SDC's period,
+       so one configuration fails ``power``, and a fixed 1,111 ps in the
+       report scripts gives 900 MHz figures.
+     - serious
+     - Taken. Each grade has its own design list, the constraints take the
+       period from the grade variable, and the timing report, the activity
+       run, the named mutants and the drop results take it from the grade.
+     - ``power`` and ``ir`` of both configurations in the first whole
+       sign-off of 2.0 (not run yet)
+   * - The bench fails at the faster clock. Release 1.3's bench at 1.0 ns
+       passes 10 of 12 runs. The training and resets runs place their AHB
+       accesses a fixed number of phase periods of 2,500 cycles after a
+       measured access, which at 1.0 ns lands in the past, and the refused
+       access prints ERROR for a CTRL read in the first operating cycle.
+     - serious
+     - Taken. Each trial takes the first phase period that leaves room for
+       its traffic, with every case, check and assertion kept. The ERROR
+       read was the bench's: the access never reached the bus. With the
+       placement fixed the block answers OKAY 0x0000000F in its first
+       operating cycle, so the RTL is unchanged.
+     - all 12 runs at 1.111, 1.05 and 1.0 ns, and the mutant draws of both
+       configurations at their bars (r18)
+   * - Insertion delay under the integrator. A tree built anew for 1.0 GHz
+       can move the mean ``clk`` and ``hclk`` arrivals, against which the
+       chip is balanced (264.7/172.3 ps and 160.6/100.6 ps at SS/FF in
+       release 1.3), by more than the 5 ps that integration allows. The
+       routed trial r18 moved them to 311.4/200.6 ps and 181.7/113.0 ps.
+     - serious
+     - Open, for the closure to 2.0: an own check that holds the mean
+       arrivals within 5 ps of release 1.3's at SS and FF.
+     - that check in ``make signoff``
+   * - CI at the fold landing. ``make ci`` applied release 1.3's patches with
+       no fuzz, so the first landing with the folded sources would fail, and
+       the 1.0 GHz configuration would be judged only in a whole run.
+     - serious
+     - Taken. The fold commit takes the patching out of CI and runs release
+       1.3's named mutants as ``make named-mutants`` over ``rtl/``. CI runs
+       lock, design and bench of both configurations and the early
+       sign-off of both.
+     - CI on the fold and grade commits
+   * - The worst 1.0 GHz path class was left out of the path summary: the
+       disable bit through a bank's aged term and the lookup grants into
+       CONFLICT_COUNT, r16's worst, about -93 ps at 1.0 ns on release 1.2's
+       placement.
+     - medium
+     - Taken. It is a class of its own in ``make path-summary``, with the
+       event counters' carry chains and every port class.
+     - the placed trial's path report (r18), and the closure's
+       before-and-after
+   * - The floorplan check holds the starting utilization to 46% +/- 0.5%,
+       release 1.3 sits at 45.55% with spares, and the outline may not grow,
+       so a tighter synthesis and RTL changes for speed can pass 46.5%.
+     - medium
+     - Taken. The starting utilization is read at the first 1.0 GHz
+       synthesis, and sizing for speed is left to placement repair.
+     - the floorplan check in CI (46.01% in r18)
+   * - The plan's wording put clock slew (43.7 ps in release 1.2, against
+       the command's 60 ps) among the figures held within 20 ps.
+     - medium
+     - Taken. The 20 ps bar and the 15 ps aim cover group means, gated
+       branches and bank clock pins only. Slew stays at the command's bar
+       and the SDC's limit at every corner.
+     - ``clocks`` and the spread check in the closure's sign-off
+   * - A README that names the folder holding the locked limits breaks the
+       rule that the repository stands alone.
+     - medium
+     - Taken. Each release is rebuilt from its own commit against the
+       limits file of that commit, and the README says how.
+     - README

@@ -13,12 +13,20 @@ layers alone on release 1.2's placement, and reads metal revision 2. It is
 signed off: run r16, a whole rebuild from a clean checkout at commit 4abcb20,
 rebuilt release 1.2 with SIGNOFF PASS and the same figures as r14, then made
 the change and gave SIGNOFF PASS for it, with the project's own checks
-passing on both layouts. The views of release 1.3 are in ``eco/views/`` and
-``build/eco/handoff/``, those of release 1.2 in ``views/`` and
-``build/handoff/``. Figures tagged (r16) are release 1.3's, (r14) release
-1.2's, (r12) release 1.1's and (r06) release 1.0's, which stand where the
-outline, pins, grid and bumps are unchanged. Every figure tagged (r14) below
-holds for release 1.3 unless the changes list it.
+passing on both layouts. The views of release 1.3 are in ``views/``. Figures
+tagged (r16) are release 1.3's, (r14) release 1.2's, (r12) release 1.1's and
+(r06) release 1.0's, which stand where the outline, pins, grid and bumps are
+unchanged. Every figure tagged (r14) below holds for release 1.3 unless the
+changes list it.
+
+Release 2.0, a 1.0 GHz speed grade of release 1.3's function in new base
+layers, is under way and not released. It keeps release 1.2's outline, pins
+and pin order, and its port budgets on ``clk`` are the 900 MHz budgets
+scaled by 1.000/1.111 (*Galatia-IQ specification*, section *Clocks, resets
+and modes*). Until it is signed off, build against release 1.3's views and
+figures. Note that the routed trial of 2.0 (r18) puts the flops of its
+clock trees later than release 1.3 does, so the mean arrivals below may
+move. Release 2.0 is to hold them within 5 ps of release 1.3's.
 
 Changes in release 1.3
 ----------------------
@@ -38,7 +46,7 @@ Changes in release 1.3
   and 172.3 ps at FF, ``hclk`` 160.6 and 100.6 ps (r16).
 * The timing models are rebuilt from the change's layout, and each is within
   the model check's tolerance of flat timing, worst 0.3 ps optimistic and
-  14.3 ps pessimistic (r16). Use ``eco/views/`` for release 1.3. The worst
+  14.3 ps pessimistic (r16). They are the files in ``views/``. The worst
   functional setup slack inside the block is +17.7 ps at SS (+49.8 in
   release 1.2), on the new bit's path into CONFLICT_COUNT, and the worst
   hold slack +10.1 ps at FF, as before (r16).
@@ -422,10 +430,11 @@ check holds the committed copies in ``views/`` equal to them.
 After sign-off and the project's checks, ``make handoff-reports`` adds the IR
 results of both modes and a comparison of each timing model with flat timing
 of the block. ``make views`` copies the abstract and the four timing models
-into ``views/``, where they are committed. Release 1.3's views are made the
-same way from its final layout in ``build/eco/final/``: ``make eco-handoff``
-writes them into ``build/eco/handoff/`` and ``make eco-views`` copies the
-abstract and the models into ``eco/views/``.
+into ``views/``, where they are committed. The views in ``views/`` are
+release 1.3's, which its own commit (4abcb20) builds from the metal-only
+change's final layout. HEAD builds the layout of release 2.0 at 1.0 GHz, so
+the sign-off command's ``rebuilt`` check will differ from them until 2.0's
+views are made and committed.
 
 =====================  ===========================  ===========================
 View                   ``build/handoff/``           ``views/``

@@ -9,8 +9,8 @@ per-port fields are packed, with slot or port 0 in the low bits.
 Ports
 -----
 
-Rename dispatch (north edge, ``clk``, inputs at 440 ps)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Rename dispatch (north edge, ``clk``, inputs at 440 ps, 396 ps at 1.0 GHz)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================  =====  =====  ==============================================
 Port               Dir    Width  Meaning
@@ -34,8 +34,8 @@ Port               Dir    Width  Meaning
 ``rn_ready``       out    1      a group presented in this cycle is taken
 =================  =====  =====  ==============================================
 
-Lookahead PC (north edge, ``clk``, inputs at 440 ps)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Lookahead PC (north edge, ``clk``, inputs at 440 ps, 396 ps at 1.0 GHz)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================  =====  =====  ==============================================
 Port               Dir    Width  Meaning
@@ -45,8 +45,8 @@ Port               Dir    Width  Meaning
 ``rn_la_seq``      in     3      group sequence number
 =================  =====  =====  ==============================================
 
-Issue (east edge, ``clk``, outputs at 500 ps)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Issue (east edge, ``clk``, outputs at 500 ps, 450 ps at 1.0 GHz)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================  =====  =====  ==============================================
 Port               Dir    Width  Meaning
@@ -62,8 +62,8 @@ Port               Dir    Width  Meaning
 
 Every field of a port is zero in a cycle in which its ``iss_valid`` is low.
 
-Load wakeup (south edge, ``clk``, inputs at 610 ps)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Load wakeup (south edge, ``clk``, inputs at 610 ps, 549 ps at 1.0 GHz)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==================  =====  =====  =============================================
 Port                Dir    Width  Meaning
@@ -74,8 +74,8 @@ Port                Dir    Width  Meaning
                                   cycle
 ==================  =====  =====  =============================================
 
-Retirement training (west edge, ``clk``, inputs at 550 ps)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Retirement training (west edge, ``clk``, inputs at 550 ps, 495 ps at 1.0 GHz)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ===================  =====  =====  ============================================
 Port                 Dir    Width  Meaning
@@ -110,7 +110,7 @@ Clocks, resets and scan (west edge)
 ======================  =====  =====  ==========================================
 Port                    Dir    Width  Meaning
 ======================  =====  =====  ==========================================
-``clk``                 in     1      core clock, 900 MHz
+``clk``                 in     1      core clock, 900 MHz or 1.0 GHz
 ``rst_n``               in     1      core reset, synchronous, active low
 ``hclk``                in     1      fabric clock, 400 MHz
 ``hresetn``             in     1      fabric reset, synchronous, active low

@@ -53,10 +53,38 @@ Clocks, resets and modes
 Clock                 Period      Use
 ====================  ==========  ============================================
 ``clk``               1.111 ns    core clock, 900 MHz at SS, 0.63 V, 100 C
+                      1.000 ns    core clock of the 1.0 GHz grade
 ``hclk``              2.5 ns      fabric clock of the AHB-Lite port,
                                   asynchronous to ``clk``
 ``scan_clk0`` to 3    10 ns       scan shift, one clock for each scan group
 ====================  ==========  ============================================
+
+The block has two speed grades, which differ only in the period of ``clk``
+and in the budgets of the ports on it. The budgets of the 1.0 GHz grade are
+those of the 900 MHz grade scaled by 1.000/1.111, because the neighbouring
+units of the core move to the faster clock too. The AHB-Lite ports, the
+fabric reset and the idle scan ports stay on the unchanged ``hclk`` or at
+500 ps, and shift is the same in both grades.
+
+=========================  =========  =========  ===========================
+Port class                 900 MHz    1.0 GHz    Direction and clock
+=========================  =========  =========  ===========================
+rename and lookahead       440 ps     396 ps     in, ``clk``
+load wakeup and cancel     610 ps     549 ps     in, ``clk``
+retirement training        550 ps     495 ps     in, ``clk``
+issue                      500 ps     450 ps     out, ``clk``
+``rn_ready``               500 ps     450 ps     out, ``clk``
+``rst_n``                  500 ps     450 ps     in, ``clk``
+AHB-Lite                   1,250 ps   1,250 ps   both ways, ``hclk``
+``hresetn``, idle scan     500 ps     500 ps     in and out
+=========================  =========  =========  ===========================
+
+The constraints take the period, the port budgets and the bound of the
+crossing from ``hclk`` to ``clk`` from one variable, ``GRADE`` (``900mhz`` or
+``1ghz``), so that each grade's constraints give its budgets exactly. The
+layout is built at the 1.0 GHz grade, and each grade's sign-off configuration
+judges the same layout against its own limits. The bench runs at either
+core period, from 1.0 to 1.111 ns, with ``hclk`` at 2.5 ns.
 
 The scan clocks rise at 0, 2.5, 5.0 and 7.5 ns and are high for 3.75 ns, so
 the eight edges of a shift cycle are 1.25 ns apart and every group has its own
@@ -359,7 +387,7 @@ chosen in this order:
    take none.
 2. The training slot of the bank, if it is aged (see *Training*), waits
    for a read or a write, and CTRL.train_aged_disable is low in L1. That bit
-   exists from release 1.3 (see *Metal-only change of release 1.3*) and
+   exists from release 1.3 (see *CTRL.train_aged_disable*) and
    reads 0 in release 1.2, in which this rule has no such term.
 3. The lowest valid lookahead slot whose PC selects the bank, if
    CTRL.predict_enable is high.
@@ -847,7 +875,9 @@ Budgets
 
 At the slow corner the wakeup-select loop has 1,111 ps less 35 ps of
 uncertainty, 56 ps of derate, about 100 ps of clock-to-output and 30 ps of
-setup, about 890 ps. The loop runs from registers of groups 1 and 2 to the
+setup, about 890 ps. At the 1.0 GHz grade it has 1,000 ps less 35 ps, 50 ps
+of derate, 100 ps and 30 ps, about 785 ps, so each stage below loses about
+12%. The loop runs from registers of groups 1 and 2 to the
 grant registers of group 3, so the four group trees are balanced at their
 roots to within 20 ps at both corners. The plan
 gives about 120 ps to the column broadcast, 100 ps to the ready AND over all columns,
@@ -858,7 +888,8 @@ before the compare. ``ld_cancel`` also arrives at 610 ps and goes straight to
 the ready bits, about 400 ps. Training inputs arrive at 550 ps and are
 registered at the west edge. Port budgets count from the mean clock arrival at the registers, so the
 tree's latency is not charged to them. Issue outputs must leave by
-1,111 - 35 - 500 = 576 ps after that arrival. Less about 100 ps of
+1,111 - 35 - 500 = 576 ps after that arrival (1,000 - 35 - 450 = 515 ps at
+the 1.0 GHz grade). Less about 100 ps of
 clock-to-output and 30 ps of derate, that leaves about 450 ps for the 40-to-1
 output multiplexer of six ports of 39 bits and the wire to the east edge, so
 the multiplexer is a two-level tree placed toward the east edge. Hold budgets
@@ -1032,12 +1063,15 @@ load from one tie cell to the other. Release 1.2 tied the field to 1, and the
 metal-only change of release 1.3 moved it to 2. From release 2.0 the base
 layers tie it to 2 with no spare used, so the ID register reads 0x47510002.
 
-Metal-only change of release 1.3
---------------------------------
+CTRL.train_aged_disable
+-----------------------
 
-Release 1.3 adds one control bit in the metal layers alone, on release 1.2's
-placement and routed database, and sets the metal revision to 2, so ID reads
-0x47510002. Every other behaviour is release 1.2's.
+CTRL bit 4 came in release 1.3 as a metal-only change on release 1.2's
+routed database, with the metal revision set to 2 (run r16). It took 44 spare
+cells in 11 clusters and rerouted 119 nets. Its scripts and its sign-off
+configuration stand at commit 4abcb20, which rebuilds release 1.2 and the
+change with ``make signoff``. From release 2.0 the bit is ordinary logic in
+the RTL and the base layers, and the revision field is tied to 2.
 
 =====  ======================  ====  =====  =========================================
 Bit    Name                    Type  Reset  Meaning
@@ -1063,92 +1097,6 @@ such an enable and turn the aged priority off. It is written like the other
 CTRL bits, from the held write data after the synchronized request, and it
 is cleared by the core reset (``rst_n``) only. The fabric reset alone keeps
 it.
-
-Cones
-~~~~~
-
-The change is written as a patch of the RTL, which the metal-only change
-maps onto spare cells by hand and proves with the equivalence check against
-the patched RTL's synthesized netlist:
-
-======================  =====================================================
-Cone                    Logic
-======================  =====================================================
-register                ``u_registers.train_aged_disable``, loaded from
-                        ``hs_wdata[4]`` on a CTRL write, cleared while the
-                        registered core reset is low, else held
-write decode            the CTRL write term that already loads bits 0 to 3
-read term               bit 4 of the read value when the index is CTRL
-each bank's arbiter     ``train_aged`` gets the term ``~train_aged_disable``
-revision                ID[0] moves to its tie-low partner and ID[1] to its
-                        tie-high partner
-======================  =====================================================
-
-The spare flop is a scan flop on an ungated ``clk`` net, while the other CTRL
-bits sit behind the configuration clock gate, so the held value is fed back
-through a two-way multiplexer at its D. SDFHx1 has only QN, so an inverter
-gives the true value. In each bank the loads of the age flop's bit 4 in the
-lookup grants and the training grant move to the gated term, and its loads
-inside the age count stay, since the count and its saturation do not depend
-on the new bit. Where one cell feeds both the grants and the count, that
-cell moves to the gated term and the count gets a spare copy of it on the
-ungated bit.
-
-Mapping
-~~~~~~~
-
-``make eco`` writes the patch plan (``eco/plan.py``) from release 1.2's final
-netlist. It finds each register term as the net whose value equals the term,
-or its complement, over 1,024 random cycles, because net names follow from
-synthesis. It then checks that every register and bank input of the patched
-netlist equals the patched function over the same cycles, and the sign-off
-command's equivalence checks prove it. In release 1.3 (run r16) the plan
-takes 40 spare gates and flops, two strong buffers and two revision
-partners, 44 spares in 11 clusters:
-
-========================  ======  =============================================
-Part                      Spares  Cells
-========================  ======  =============================================
-register and its terms    5       the flop, the inverter to its true value, the
-                                  NOR2 of the reset and write data, the AO22 of
-                                  its D, the AO22 of the read term
-disable term, 8 banks     13      a NAND2 on each bank's complement of bit 4,
-                                  a NOR2 where the true bit also feeds the
-                                  grants (banks 0, 3 and 6), and an inverter
-                                  where the bit has no inverter of its own
-                                  (banks 5 and 7)
-copies for the age count  22      AO22 and inverter copies of the cells that
-                                  feed both the grants and the count
-long nets                 2       one BUFx4f for each polarity of the bit
-revision                  2       the tie-low partner of ID[0] and the
-                                  tie-high partner of ID[1]
-========================  ======  =============================================
-
-The changed nets are 119: 41 new nets, 56 nets of release 1.2 whose pins
-changed, the 18 tie nets of the clusters used, and the four nets of revision
-bits 0 and 1. ``build/eco/patch/spares.txt`` and ``build/eco/patch/nets.txt``
-list them by name.
-
-Rules
-~~~~~
-
-The change adds, removes, moves and resizes no cell, and keeps every fill
-cell. It takes the nearest unused spare of each kind to the cone's drivers
-and loads: the register and its write, reset and read terms from a registers
-cluster, the gates of each bank from the predictor clusters, and strong
-buffers where the new bit's net along the north edge needs them. Every spare
-pin that the change takes moves off its cluster's tie net, so the nets that
-it reroutes are its functional nets, the tie nets of every cluster used and
-the revision nets. Only these are routed, in a session in which every other
-net, the clock nets among them, is held as special wires, and their new
-wiring is spliced into the patched layout. Hold or setup fixes, if any are
-needed, use spare buffers only, in a second round.
-
-The new bit's paths are full-cycle paths at 900 MHz with no exception. Its
-sign-off configuration holds the base layers, pins and outline of release
-1.2's final layout, the power goal of at most 38.0 mW, and a bound on the
-rerouted nets equal to the nets that the change touches, each listed by name
-in the run record.
 
 Verification
 ------------

@@ -29,6 +29,7 @@ r15     release            55,668     +49.8     0         +10.1       0         
 r16     sign-off, 1.2      55,668     +49.8     0         +10.1       0         0     8,899       1.2 rebuilt, SIGNOFF PASS, record equal to r14
 r16     sign-off, 1.3      55,777     +17.7     0         +10.1       0         0     8,899       1.3 in metal only, SIGNOFF PASS, 119 nets
 r17     release, both      55,777     +17.7     0         +10.1       0         0     8,899       releases 1.2 and 1.3 at the release bars
+r18     routed, 1.0 GHz    67,959     +47.2     0         +11.5 (FF)  0         -     9,201       trial at 1.0 GHz met; clock arrivals +46.7 ps
 ======  =================  =========  ========  ========  ==========  ========  ====  ==========  ====================================
 
 Records
@@ -67,6 +68,15 @@ Records
 * ``r16_paths.txt`` and ``r16_eco_paths.txt``: release 1.3's worst paths by
   class, and the paths of the new bit at SS and through the changed nets at
   SS and FF, written by ``make eco-reports``.
+
+* ``r18_trial_1ghz.rst``: the trial at 1.0 GHz with no RTL change for
+  timing, placed and then routed, with each path class, its cause and the
+  proposed fix, and the clock arrivals against release 1.3.
+* ``r18_paths_placed.txt`` and ``r18_paths_routed.txt``: r18's worst paths
+  by class on the placed database and on the final netlist with the
+  sign-off parasitics, written by ``make path-summary``.
+* ``placed_layout.png`` and ``placed_congestion.png``: r18's placed
+  database, drawn by ``make placed-pictures``.
 
 ``signoff.csv`` holds the main figures of release 1.2 (r14) and of release
 1.3 (``galatia_iq_rev2``, r16), written by the sign-off command's

@@ -8,27 +8,22 @@ PC-indexed criticality predictor of 8,192 16-bit entries, held in eight
 256x64 SRAM banks, ranks micro-ops that feed load-miss chains and branches
 ahead of older ones unless an entry has starved. Thresholds, enables and
 event counters sit behind an AHB-Lite port on the fabric clock. The block is
-implemented flat in ASAP7 at 900 MHz with staggered-clock scan in four
-groups and 16 chains, clocks idle registers and banks through 155
-integrated clock gates, and carries spare cells for fixes in metal only.
+implemented flat in ASAP7 with staggered-clock scan in four groups and 16
+chains, clocks idle registers and banks through integrated clock gates, and
+carries spare cells for fixes in metal only.
 
 <img src="runs/layout.png" alt="Layout of the routed block, cells coloured by unit, spare cells in yellow" width="560">
 
-**Release 1.3, signed off and released.** Release 1.3 adds CTRL bit 4,
-`train_aged_disable`, in the metal layers alone on release 1.2's placement
-and routed database, and sets the metal revision to 2, so ID reads
-0x47510002 (specification, section *Metal-only change of release 1.3*). It
-takes 44 spare cells in 11 clusters, reroutes 119 nets with every other net
-held, and adds, removes, moves and resizes no cell. One `make signoff` from a
-clean checkout with an empty build folder, at commit 4abcb20 (run r16,
-`runs/r16_release13.rst`), rebuilt release 1.2 and gave SIGNOFF PASS for it
-with its record equal to r14's, then built the change and gave SIGNOFF PASS
-for its own configuration, `signoff/galatia_iq_rev2.toml`, with the frozen
-base layers, pins and outline, the power goal and the bound on rerouted nets
-judged. Every project check passed on both layouts. The figures below are
-r16's for release 1.3; `eco/views/` holds its models and `views/` release
-1.2's. The release run r17 passed both configurations at the release bars,
-with every planted fault caught and both records equal.
+**Release 1.3 is the signed-off release**, at 900 MHz. It added CTRL bit 4,
+`train_aged_disable`, in the metal layers alone on release 1.2's routed
+database, so ID reads 0x47510002. **HEAD is on its way to release 2.0**, a
+1.0 GHz speed grade: new base layers of release 1.3's function, within
+release 1.2's outline and pins, so that chip integration can take its
+abstract as a drop-in. HEAD's sources hold release 1.3's function, the
+testbench runs at both core clocks, the flow builds at 1.0 GHz, and two
+sign-off configurations judge the layout: `signoff/galatia_iq.toml` against
+the 900 MHz grade's limits and `signoff/galatia_iq_1ghz.toml` against the
+1.0 GHz grade's. HEAD is not signed off, and no RTL has changed for timing.
 
 | Release | Commit | Runs | State |
 |---|---|---|---|
@@ -36,15 +31,22 @@ with every planted fault caught and both records equal.
 | 1.1 | 238ab63 (layout, views), 6ce0d94 (record) | r12 (`make signoff`), r13 (release) | signed off and released, 30.10 mW |
 | 1.2 | 525b3a5 (layout, views), 5852c4d (record) | r14 (`make signoff`), r15 (release) | signed off and released, 29.91 mW |
 | 1.3 | 4abcb20 (layout, views), 7d0b4a5 (record) | r16 (`make signoff`), r17 (release) | metal revision 2 on release 1.2's placement, signed off and released, 29.93 mW |
+| 2.0 | HEAD | r18 (placed trial at 1.0 GHz) | under way, not signed off |
 
-To build a release, check out its layout commit into an empty folder, link or
-make an empty `build/`, and run `make signoff`: 19399d8 for 1.0, 238ab63 for
-1.1, 525b3a5 for 1.2 and 4abcb20 for 1.2 with 1.3. Release 1.2's frozen
-check builds release 1.1's floorplan from commit 238ab63, so the checkout
-needs the history, not a shallow clone. Release 1.3 is built from release
-1.2's final database in the same run (`make eco-signoff`).
+To rebuild a release, check out its layout commit into an empty folder with
+the full history, link or make an empty `build/`, and run `make signoff`:
+19399d8 for 1.0, 238ab63 for 1.1, 525b3a5 for 1.2, and 4abcb20 for 1.2 with
+1.3, which builds the metal-only change on release 1.2's final database in
+the same run. Each commit signs off against the limits file that it holds
+in `signoff/`. Releases 1.2 and 1.3 hold their pins to release 1.1's
+floorplan, which they build from commit 238ab63, so a shallow clone will
+not do. `views/` holds release 1.3's abstract and timing models.
 
-<img src="runs/eco_layout.png" alt="Release 1.3: the used spares and the rerouted nets over the placed cells" width="560">
+## Release 1.3
+
+The figures are r16's, at commit 4abcb20 with its record at 7d0b4a5,
+judged on release 1.3's layout, with release 1.2's in brackets where they
+differ.
 
 | Target | Limit | Measured (r16, release 1.3) | State |
 |---|---|---|---|
@@ -76,54 +78,10 @@ needs the history, not a shallow clone. Release 1.3 is built from release
 | Hand-off views read back (own checks) | every view | LEF (equal to 1.2's), 4 models, scan, SPEF, SDC, GDS | closed |
 | Timing models against flat timing (own check) | 5 ps or 3% optimistic, 20 ps or 5% pessimistic | worst 0.3 ps optimistic, 14.3 ps pessimistic | closed |
 
-Open items and known weaknesses:
+Open items and known weaknesses of release 1.3 are listed in its README at
+commit d62758f and in `runs/r16_release13.rst`. Those that stand for every
+release:
 
-* The new bit's worst path, through a bank's aged term and the lookup grants
-  into CONFLICT_COUNT's carry chain, leaves +17.7 ps at SS, 32.1 ps less than
-  release 1.2's worst. The spare flops of the registers clusters all hang on
-  group 1's tree, whose clock arrives about 47 ps after the counter's. No
-  setup or hold fix round was needed, so none was run.
-* The change rests on the sign-off command's `equiv` and `rtl` checks, which
-  passed. The flow's equivalence checker, run by hand on a development build
-  of the change's final netlist against the patched RTL, ended undecided.
-* The release 1.2 bench with only the ID value and the CTRL mask changed was
-  not run on its own; its runs, cases and assertions stand unchanged inside
-  the change's bench, which passed on the patched RTL and the final netlist.
-* The frozen check counts 2 cells added: the revision partners of ID[0] and
-  ID[1], unconnected in release 1.2's netlist. `base_layers` found every cell
-  in its place.
-* The bank clock gate enable lost 24 ps in release 1.3 (263.4 ps left); its
-  path was not traced.
-* The group clock means lie 18.3 ps apart at SS, within the spread check's
-  20 ps but over the 15 ps that release 1.2 aimed at. Release 1.3 held every
-  clock arrival within 0.24 ps. Routing made group 1 17 ps later
-  than the placement estimate that the tree is built on. A root buffer, clock
-  trunks on M4 to M6 and root balancing on global routes were tried and
-  dropped (`runs/r14_release12.rst`, builds e2 to e5).
-* Functional hold buffers are 2,121, of which 1,000 serve input ports,
-  against 2,393 and 1,167 in release 1.1, but the fall came with the smaller
-  netlist, not with a tree change. `make hold-causes` shows the cause of the
-  port class: each port path must cover the derate window of the tree at the
-  reference register, 28.7 ps at FF. Hanging the port registers' leaf nets
-  a level higher saved 88 buffers and made group 1 later, and was dropped
-  (build e6).
-* The mean `hclk` arrival moved 4.8 ps at SS, near the 5 ps that
-  integration allows.
-* The floorplan's starting utilization is 45.15% without the spare cells,
-  below the floorplan check's 45.5%, because the revision field changed the
-  synthesized netlist (797 fewer cells) inside the frozen outline. The check
-  counts the 118.8 um2 of spare cells, made after global placement, as part of
-  the starting netlist.
-* One mutant survives: a starved flag held at 1 in the starvation counter's
-  gate enable, which only opens that gate more often and changes no output,
-  and which the bench cannot see without reaching inside the design. The tag
-  mutant of release 1.1 is caught by a case in the training run.
-* The worst functional path, +49.8 ps, runs along an event counter's carry
-  chain, 22.6 ps less than release 1.1's worst. The wakeup-select loop has
-  120.4 ps (155.8 in 1.1).
-* The bank saving of release 1.1, 6.81 mW of the 13.4 mW, rests on the kit's
-  SRAM view, which charges its clock energy in every cycle that the clock
-  reaches it.
 * The sustained workload uses 35% dependent micro-ops. At 45%, and at seed 29,
   the 40-entry window fills and dispatch is 3.998 a cycle.
 * The issue figure counts only the cycles in which all six ports have a
@@ -139,8 +97,55 @@ Open items and known weaknesses:
 
 The outline is frozen: die 217.458 x 144.720 um (31,470 um2), core 213.138 x
 140.400 um. The sign-off command's `lock` check holds the specification's
-limits. The testbench, the bank model and the reference model are the
-project's own files.
+limits of both grades. The testbench, the bank model and the reference model
+are the project's own files.
+
+## Toward release 2.0
+
+The placed trial r18 synthesized and placed HEAD's RTL at 1.0 GHz with scan
+and spares and no RTL change for timing, at commit b301bab, and then took
+the same database through the tree, routing and the final views to see the
+gap after routing (`runs/r18_trial_1ghz.rst`).
+
+| Target, 1.0 GHz grade | Limit | Measured (r18) | State |
+|---|---|---|---|
+| Setup at SS, func | 0 ps slack | +51.0 ps placed, ideal clocks; +47.2 ps routed (sign-off `slack`) | met by the trial, not signed off |
+| Hold at SS and FF, func and shift | 0 ps slack | +11.5 ps at FF (sign-off `slack`) | met by the trial, not signed off |
+| Port budgets: rename 396, load 549, training 495, issue, `rn_ready` and `rst_n` 450, AHB 1,250, `hresetn` 500 ps | met | `sdc` 25 of 25 (early); `slack` 36 of 36 on the routed trial | met by the trial |
+| Worst path of each class | 0 ps slack | `runs/r18_paths_placed.txt`, `runs/r18_paths_routed.txt`; thinnest port class `ld_cancel`, +60.0 ps placed | met by the trial |
+| Starting utilization (floorplan check) | 46% +/- 0.5% | 46.01% with spares | closed |
+| Mean clock arrival (integration) | within 5 ps of release 1.3 | `clk` 311.4/200.6 ps, `hclk` 181.7/113.0 ps at SS/FF, +46.7 ps at most | open |
+| Group clock trees (own script) | 20 ps, aim 15 ps | means 17.0 ps apart at SS, 12.3 at FF | passes 20 ps, aim open |
+| SLVT share (own script, flow's count) | at most 25% | 18.4% (6.12% in release 1.3) | met by the trial |
+| Bench at both core periods | 12 runs | 12 of 12 at 1.111, 1.05 and 1.0 ns | closed |
+| Mutants | bars of the command | 29 of 30 and 20 of 20 at 900 MHz, 28 of 30 and 20 of 20 at 1.0 GHz | closed by the bars |
+| Size | about 50,000 cells | 56,927 synthesized, 67,959 routed | `ENTRIES` = 40 |
+| Power, IR, DRC, LVS, gate simulation, own checks, views | specification | not run on this layout | open |
+
+Open toward 2.0:
+
+* The mean `clk` arrival at the port registers moved from 264.7 to
+  311.4 ps at SS, and `hclk`'s from 160.6 to 181.7 ps, against the 5 ps
+  that chip integration allows. The closure is to hold them to release
+  1.3's by an own check.
+* After the tree, every register-to-register class loses 38 to 58 ps to
+  skew, about 29 ps of it the derate on some 290 ps of insertion. The
+  routed worst path also carries three hold buffers (about 108 ps).
+* The group means lie 17.0 ps apart at SS, within the spread check's 20 ps
+  and over the 15 ps aim.
+* The starting utilization, 46.01%, leaves 0.49 points below the floorplan
+  check's top in the frozen outline, so RTL changes for speed have little
+  room for area.
+* The SLVT share rose from 6.12% to 18.4% against the limit of 25%.
+* `views/` holds release 1.3's views, so the 900 MHz configuration's
+  `rebuilt` check fails on HEAD's layout until 2.0's views are made.
+* The whole sign-off, power, drop, DRC, LVS, gate simulation and the own
+  checks were not run on a 1.0 GHz layout.
+* Two mutants survive the draw at 1.0 GHz: the starved flag held at 1 in the
+  starvation counter's gate enable (a weakness of every release, which the
+  bench cannot see without reaching inside the design), and a pair's
+  priority bit in select, which the 900 MHz draw catches only through
+  random traffic.
 
 ## Building
 
@@ -148,57 +153,40 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the testbench with its mutants in the sign-off command, the flow
-through placement with its checks and the equivalence proof, the floorplan
-check, the early sign-off of the placed design, and the testbench of release
-1.3 on the patched sources. Other targets:
+It runs the sign-off command's lock, design and bench checks for both
+grades, with coverage and mutants once at 900 MHz; the flow through
+placement at 1.0 GHz with its checks and the equivalence proof; the
+floorplan check; and the early sign-off of the placed design in both
+configurations. `GRADE=900mhz` builds the layout at release 1.3's grade
+instead. Other targets:
 
 | Target | Result |
 |---|---|
 | `make place` | synthesis through detailed placement, in `build/flow/`, with the spare cells placed after global placement (`make spares`) |
 | `make final` | clock trees, routing, fill, final netlist, DEF and GDS |
-| `make signoff` | the whole rebuild, the hand-off views, the sign-off command, the project's own checks, the reports and the pictures, then the same for release 1.3 (`make eco-signoff`) |
+| `make signoff` | the whole rebuild, the hand-off views, the sign-off command in both configurations, the project's own checks, the named mutants, the reports and the pictures |
 | `make handoff` | GDS, abstract LEF, Liberty for func and shift at SS and FF, SPEF, netlist, scan definition and SDCs in `build/handoff/`, each read back |
 | `make handoff-reports` | drop results and maps of both modes, and the models compared with flat timing, after the sign-off command |
-| `make release` | the sign-off command at its release bars on the build that `make signoff` left, for release 1.2 and then release 1.3 |
+| `make release` | the sign-off command at its release bars in both configurations, on the build that `make signoff` left |
 | `make frozen-start` | release 1.1's floorplan, built from 238ab63 in `build/frozen/`, to which the sign-off command holds the pins and outline |
 | `make views` | copies the abstract and the four models into `views/`, the released views |
 | `make checks` | the project's own checks: scan shift, unknown outputs after reset, SLVT share, shift IR, spare cells |
 | `make check-spares` | the spare clusters, tie nets, spare flops, revision field and reach of the final layout against the specification's tables |
+| `make named-mutants` | the mutants in `tests/cases/mutants/` (CTRL.train_aged_disable, the revision field and two that the draw left out), each of which must fail a bench run at the grade's period; `make named-mutants-negative` also runs an inert one, which must survive |
 | `make clock-spread` | the own check of the group trees, gated branches and bank clock pins at SS and FF |
 | `make check-negative`, `make handoff-negative` | each own check and view check on a bad input, where it must fail |
 | `make cell-growth` | cells by stage and kind, and the shift hold buffers against functional setup |
 | `make hold-causes` | functional hold buffers by cause: bank inputs, skew between group trees, short paths, and the registers that capture each input interface with their clock arrival against the port reference |
-| `make path-summary` | the worst path of each class: the block, the wakeup-select loop, clock gate enables, bank pins |
+| `make path-summary` | the worst path of each class at SS, on the final netlist with the sign-off parasitics, or with `PATHS_DB=` on a placed database |
 | `make gate-activity` | enable duty and change share of every clock gate on the workload, on the RTL |
 | `make density-compare` | the flow at two placement densities, compared at global route |
-| `make pictures` | the layout, congestion and worst-path pictures in `runs/` |
-| `make eco-src` | release 1.2's `rtl/`, `tb/` and `model/` with `eco/rtl.patch` and `eco/bench.patch` applied, in `build/eco/src/` |
-| `make eco-synth` | synthesis of the patched RTL in `build/eco/synth/`, the reference of release 1.3's equivalence check |
-| `make eco` | release 1.3 on release 1.2's routed database: the patch onto spare cells, the route of the changed nets, the final views, GDS and timing in `build/eco/` |
-| `make eco-handoff` | the hand-off views of release 1.3 in `build/eco/handoff/`, each read back |
-| `make eco-views` | copies release 1.3's abstract and four models into `eco/views/`, its released views |
-| `make eco-checks` | the project's own checks and the clock spread on release 1.3's final layout, the spare check at revision 2 with the spares that the change used |
-| `make eco-handoff-reports` | drop results of both modes and the models compared with flat timing for release 1.3, after its sign-off |
-| `make eco-signoff` | release 1.3's build, its views, the sign-off command with `signoff/galatia_iq_rev2.toml`, its own checks and its reports |
-| `make eco-release` | release 1.3's sign-off at the release bars |
+| `make pictures` | the layout, congestion and worst-path pictures in `runs/`; `make placed-pictures` draws the placed database |
 
-A stage is redone only when the content of its inputs changes. `build/` may
-be a link to a cache folder.
-
-Release 1.3 is a metal-only change on release 1.2's routed database
-(specification, section *Metal-only change of release 1.3*), and leaves
-release 1.2's sources, scripts and sign-off configuration as they are. Its
-RTL and testbench are release 1.2's with the patches in `eco/` applied to a
-copy in `build/eco/src/`, which `eco/design.json` lists. To build and sign
-off both releases, run `make signoff`. To redo only release 1.3, run
-`make eco-signoff`, which also rebuilds release 1.2's final layout where its
-inputs have changed. Its sign-off configuration is
-`signoff/galatia_iq_rev2.toml`, which holds the base layers, pins and outline
-of release 1.2's final layout, and its results are in
-`build/signoff/galatia_iq_rev2/`. After a change of the layout, run `make
-eco-views` and commit `eco/views/`, with which the sign-off command compares
-the views just built.
+A stage is redone only when the content of its inputs or the grade changes.
+`build/` may be a link to a cache folder. The period and the port budgets
+of each grade stand in `constraints/grade.tcl`, and the bench takes the core
+period from the design list of its configuration (`design.json` at 900 MHz,
+`design_1ghz.json` at 1.0 GHz).
 
 ## Tools
 
@@ -215,11 +203,10 @@ and which step each runs. Open tools do the rest: OpenROAD and KLayout
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | cycle-accurate reference model |
 | `tb/` | self-checking top-level testbench and the SRAM bank model |
-| `constraints/` | SDC of the `func` and `shift` modes and of the flow |
+| `constraints/` | SDC of the `func` and `shift` modes and of the flow, and the speed grades |
 | `flow/`, `tools/`, `scripts/` | flow stages, tool-specific scripts, own checks |
-| `signoff/` | sign-off configuration, the specification's limits, open items |
+| `signoff/` | sign-off configurations of both grades, the specification's limits, open items |
 | `doc/` | specification, interface reference, design review, integration notes |
 | `runs/` | run log, run records, the sign-off figures and the pictures |
-| `tests/` | harnesses and bad inputs of the own checks |
-| `views/` | released abstract and timing models, generated by `make views` |
-| `eco/` | release 1.3's patches of the RTL and bench, its design list, layout scripts and released views (`make eco-views`) |
+| `tests/` | harnesses and bad inputs of the own checks, and the named mutants |
+| `views/` | released abstract and timing models of release 1.3, generated by `make views` |
