@@ -118,7 +118,7 @@ gap after routing (`runs/r18_trial_1ghz.rst`).
 | Group clock trees (own script) | 20 ps, aim 15 ps | means 17.0 ps apart at SS, 12.3 at FF | passes 20 ps, aim open |
 | SLVT share (own script, flow's count) | at most 25% | 18.4% (6.12% in release 1.3) | met by the trial |
 | Bench at both core periods | 12 runs | 12 of 12 at 1.111, 1.05 and 1.0 ns | closed |
-| Mutants | bars of the command | 29 of 30 and 20 of 20 at 900 MHz, 28 of 30 and 20 of 20 at 1.0 GHz | closed by the bars |
+| Mutants | bars of the command | 29 of 30 and 20 of 20 at both grades | closed by the bars |
 | Size | about 50,000 cells | 56,927 synthesized, 67,959 routed | `ENTRIES` = 40 |
 | Power, IR, DRC, LVS, gate simulation, own checks, views | specification | not run on this layout | open |
 
@@ -141,11 +141,11 @@ Open toward 2.0:
   `rebuilt` check fails on HEAD's layout until 2.0's views are made.
 * The whole sign-off, power, drop, DRC, LVS, gate simulation and the own
   checks were not run on a 1.0 GHz layout.
-* Two mutants survive the draw at 1.0 GHz: the starved flag held at 1 in the
-  starvation counter's gate enable (a weakness of every release, which the
-  bench cannot see without reaching inside the design), and a pair's
-  priority bit in select, which the 900 MHz draw catches only through
-  random traffic.
+* One mutant survives both draws: the starved flag held at 1 in the
+  starvation counter's gate enable, a weakness of every release, which the
+  bench cannot see without reaching inside the design. A pair's priority
+  bit in select, which survived the first 1.0 GHz draw, is now caught by a
+  sweep of every pair of entries in the starve run.
 
 ## Building
 
