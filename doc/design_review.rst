@@ -746,7 +746,7 @@ preparation that builds both grades.
        can move the mean ``clk`` and ``hclk`` arrivals, against which the
        chip is balanced (264.7/172.3 ps and 160.6/100.6 ps at SS/FF in
        release 1.3), by more than the 5 ps that integration allows. The
-       routed trial r18 moved them to 311.4/200.6 ps and 181.7/113.0 ps.
+       routed trial r18 moved ``clk`` to 274.9/177.9 ps, +10.2 ps at SS.
      - serious
      - Open, for the closure to 2.0: an own check that holds the mean
        arrivals within 5 ps of release 1.3's at SS and FF.

@@ -24,9 +24,9 @@ layers, is under way and not released. It keeps release 1.2's outline, pins
 and pin order, and its port budgets on ``clk`` are the 900 MHz budgets
 scaled by 1.000/1.111 (*Galatia-IQ specification*, section *Clocks, resets
 and modes*). Until it is signed off, build against release 1.3's views and
-figures. Note that the routed trial of 2.0 (r18) puts the flops of its
-clock trees later than release 1.3 does, so the mean arrivals below may
-move. Release 2.0 is to hold them within 5 ps of release 1.3's.
+figures. Note that the routed trial of 2.0 (r18) put the mean ``clk``
+arrival 10.2 ps later than release 1.3's at SS. Release 2.0 is to hold the
+mean arrivals below within 5 ps of release 1.3's.
 
 Changes in release 1.3
 ----------------------

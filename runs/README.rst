@@ -29,7 +29,7 @@ r15     release            55,668     +49.8     0         +10.1       0         
 r16     sign-off, 1.2      55,668     +49.8     0         +10.1       0         0     8,899       1.2 rebuilt, SIGNOFF PASS, record equal to r14
 r16     sign-off, 1.3      55,777     +17.7     0         +10.1       0         0     8,899       1.3 in metal only, SIGNOFF PASS, 119 nets
 r17     release, both      55,777     +17.7     0         +10.1       0         0     8,899       releases 1.2 and 1.3 at the release bars
-r18     routed, 1.0 GHz    67,959     +47.2     0         +11.5 (FF)  0         -     9,201       trial at 1.0 GHz met; clock arrivals +46.7 ps
+r18     routed, 1.0 GHz    67,959     +47.2     0         +11.5 (FF)  0         -     9,201       trial at 1.0 GHz met; clk arrival +10.2 ps
 ======  =================  =========  ========  ========  ==========  ========  ====  ==========  ====================================
 
 Records

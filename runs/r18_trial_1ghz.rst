@@ -126,10 +126,10 @@ The placed paths are logic-bound: wire is at most 15.4% of any class and
 under 10% of all but the two south-edge load classes. After the tree, every
 register-to-register class shows 38 to 58 ps of skew against it. Read from
 the clock paths, the launching clocks arrive at 288 to 306 ps at SS and the
-capturing clocks at 236 to 258 ps. The 5% derate on about 290 ps of
-insertion accounts for about 29 ps of that (the column leaves out the
-common-path credit), and the rest is the spread between leaves, widest
-where the launching flop is behind a clock gate. The routed worst path also
+capturing clocks at 236 to 258 ps, each with its corner's derate. The 5%
+derate on about 275 ps of insertion accounts for up to about 27 ps of that
+(the column leaves out the common-path credit), and the rest is the spread
+between leaves, widest where the launching flop is behind a clock gate. The routed worst path also
 carries three hold buffers (about 108 ps), placed for short paths that share
 its first and last nets.
 
@@ -143,11 +143,11 @@ its first and last nets.
   firing and the ready vector into another entry's starvation count, 30
   gates with three hold buffers and -57.7 ps of skew. The launching flop is
   behind entry 24's free-running gate, at 293.4 ps, and the capturing flop
-  at 235.7 ps. Cause: clock. Fix by clock tree: bring the insertion delay
-  back toward release 1.3's 265 ps, which the integrator needs anyway and
-  which shrinks the derate window, and balance the gated entry branches to
-  the ungated leaves within the 15 ps aim, so that the hold buffers come off
-  the path too.
+  at 235.7 ps. Cause: clock. Fix by clock tree: balance the gated entry
+  branches to the ungated leaves within the 15 ps aim, so that the hold
+  buffers come off the path too, and bring the insertion delay back to
+  release 1.3's, which the integrator needs anyway and which narrows the
+  derate window.
 * Wakeup-select loop: column broadcast to 40 rows, the ready AND and two
   select levels, 28 cells. Cause: logic depth, as planned. No fix needed at
   +90 ps placed and +148 ps routed.
@@ -180,39 +180,45 @@ its first and last nets.
 Clock trees
 -----------
 
-``make clock-spread`` on the final layout (extracted wires):
-
-.. code-block:: text
-
-   clock: clk  2056 port registers, mean  311.4 ps, farthest  22.6 ps from it
-   clock: hclk   84 port registers, mean  181.7 ps, farthest   3.8 ps from it
-   PASS clock_spread: group means 17.0 ps apart, branch of u_entries.g_entry\[35\].u_gate_tied.u_cell +12.8 ps from its group, at the slow corner, within 20 ps
-   clock: clk  2056 port registers, mean  200.6 ps, farthest  16.7 ps from it
-   clock: hclk   84 port registers, mean  113.0 ps, farthest   3.2 ps from it
-   PASS clock_spread: group means 12.3 ps apart, branch of u_entries.g_entry\[35\].u_gate_tied.u_cell +7.4 ps from its group, at the fast corner, within 20 ps
+The sign-off command's ``clocks`` check of the 1.0 GHz configuration passed
+on the routed trial (22 of 22 items, 2,037 s): port skew 22.0 ps against
+30 ps, clock slew 40.9 ps against 60 ps. Its mean arrivals at the
+registers, which chip integration balances its tree to, against release
+1.3's (r16):
 
 =================  ==============  ==============  ==========
 Mean arrival       Release 1.3     r18             Change
 =================  ==============  ==============  ==========
-``clk``, SS        264.7 ps        311.4 ps        +46.7 ps
-``clk``, FF        172.3 ps        200.6 ps        +28.3 ps
-``hclk``, SS       160.6 ps        181.7 ps        +21.1 ps
-``hclk``, FF       100.6 ps        113.0 ps        +12.4 ps
+``clk``, SS        264.7 ps        274.9 ps        +10.2 ps
+``clk``, TT        204.3 ps        211.7 ps        +7.4 ps
+``clk``, FF        172.2 ps        177.9 ps        +5.7 ps
+``hclk``, SS       160.6 ps        159.7 ps        -0.9 ps
+``hclk``, FF       100.6 ps        100.0 ps        -0.6 ps
 =================  ==============  ==============  ==========
 
-The group trees pass the spread check at 20 ps, and the group means are
-17.0 ps apart at SS, over the 15 ps aim. The mean arrivals moved by up to
-46.7 ps, against the 5 ps that chip integration allows, so an abstract of
-this layout would not be a drop-in. The tree is built with the settings of
-release 1.3, and the tree builder estimated the ungated group 0 flops at
-317.0 ps at SS from placement. The closure must bring the mean arrivals
-back within 5 ps of release 1.3's, which also shrinks the derate window
-that the internal paths pay.
+``clk`` moved by more than the 5 ps that chip integration allows, at every
+corner, so an abstract of this layout would not yet be a drop-in. The tree
+was built with release 1.3's settings on a netlist with more cells to
+reach.
+
+``make clock-spread`` on the final layout (extracted wires) passed at 20 ps.
+Its means are the own check's, per group and with the slow corner's late
+derate, so they read higher than the sign-off command's:
+
+.. code-block:: text
+
+   PASS clock_spread: group means 17.0 ps apart, branch of u_entries.g_entry\[35\].u_gate_tied.u_cell +12.8 ps from its group, at the slow corner, within 20 ps
+   PASS clock_spread: group means 12.3 ps apart, branch of u_entries.g_entry\[35\].u_gate_tied.u_cell +7.4 ps from its group, at the fast corner, within 20 ps
+
+The group means lie 17.0 ps apart at SS, over the 15 ps aim (18.3 ps in
+release 1.3). The closure must bring the mean ``clk`` arrival back within
+5 ps of release 1.3's and hold it there by an own check.
 
 Not run
 -------
 
 The whole sign-off was not run on this layout: no drop, DRC, LVS, gate
-simulation, power, project checks or hand-off views. The ``clocks`` check
-was started with ``slack`` and ``electrical``; its result is given below if
-it finished. No RTL was changed for timing.
+simulation, power, frozen pins, project checks or hand-off views. Only the
+sign-off command's ``slack``, ``clocks`` and ``electrical`` checks of the
+1.0 GHz configuration and the early runs of both configurations were. No
+RTL was changed for timing.

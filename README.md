@@ -114,7 +114,8 @@ gap after routing (`runs/r18_trial_1ghz.rst`).
 | Port budgets: rename 396, load 549, training 495, issue, `rn_ready` and `rst_n` 450, AHB 1,250, `hresetn` 500 ps | met | `sdc` 25 of 25 (early); `slack` 36 of 36 on the routed trial | met by the trial |
 | Worst path of each class | 0 ps slack | `runs/r18_paths_placed.txt`, `runs/r18_paths_routed.txt`; thinnest port class `ld_cancel`, +60.0 ps placed | met by the trial |
 | Starting utilization (floorplan check) | 46% +/- 0.5% | 46.01% with spares | closed |
-| Mean clock arrival (integration) | within 5 ps of release 1.3 | `clk` 311.4/200.6 ps, `hclk` 181.7/113.0 ps at SS/FF, +46.7 ps at most | open |
+| Mean clock arrival (integration) | within 5 ps of release 1.3 | `clk` 274.9/177.9 ps (+10.2/+5.7), `hclk` 159.7/100.0 ps at SS/FF (sign-off `clocks`) | open |
+| Clock skew at port registers, slew | 30 ps; 60 ps | 22.0 ps; 40.9 ps (`clocks`, 22 of 22) | met by the trial |
 | Group clock trees (own script) | 20 ps, aim 15 ps | means 17.0 ps apart at SS, 12.3 at FF | passes 20 ps, aim open |
 | SLVT share (own script, flow's count) | at most 25% | 18.4% (6.12% in release 1.3) | met by the trial |
 | Bench at both core periods | 12 runs | 12 of 12 at 1.111, 1.05 and 1.0 ns | closed |
@@ -124,12 +125,12 @@ gap after routing (`runs/r18_trial_1ghz.rst`).
 
 Open toward 2.0:
 
-* The mean `clk` arrival at the port registers moved from 264.7 to
-  311.4 ps at SS, and `hclk`'s from 160.6 to 181.7 ps, against the 5 ps
-  that chip integration allows. The closure is to hold them to release
-  1.3's by an own check.
+* The mean `clk` arrival moved from 264.7 to 274.9 ps at SS and from 172.2
+  to 177.9 ps at FF, over the 5 ps that chip integration allows, while
+  `hclk`'s stayed within 1 ps. The closure is to hold them to release 1.3's
+  by an own check.
 * After the tree, every register-to-register class loses 38 to 58 ps to
-  skew, about 29 ps of it the derate on some 290 ps of insertion. The
+  skew, up to about 27 ps of it the derate on some 275 ps of insertion. The
   routed worst path also carries three hold buffers (about 108 ps).
 * The group means lie 17.0 ps apart at SS, within the spread check's 20 ps
   and over the 15 ps aim.
