@@ -1111,3 +1111,12 @@ the transferred micro-ops per cycle over its steady phase, and ``FIGURE
 issue_per_cycle``, the issues per cycle over the cycles in which each of the
 six ports had a requesting entry. They are held to 4.0 and 6.0. The workload
 also gives the activity for power.
+
+The testbench runs at any ``clk`` period from 1.0 to 1.111 ns with ``hclk``
+at 2.5 ns. Accesses that must reach the core in a given cycle (the first
+operating cycle after a reset, the cycle in which a training slot is first
+aged) are placed from one measured access of each direction and the common
+period of the two clocks, so no placement depends on the ratio of the
+periods. The starve run ends with a sweep that ranks every ordered pair of
+entries on one port, by age between normal entries and by class against an
+older normal entry, and fails if a pair is not reached.
