@@ -14,6 +14,11 @@ CORE_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('$(DESIG
 GRADE_TCL := constraints/grade.tcl
 export GRADE
 
+# Sign-off configuration of the grade
+# The reports after sign-off read the parasitics, drop results and figures of the
+# configuration whose grade the layout is built at.
+GRADE_SIGNOFF := $(TOP)$(if $(filter 1ghz,$(GRADE)),_1ghz)
+
 RTL      ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_LIST)'))['files']))")
 FLOW_SDC ?= constraints/flow.sdc
 FUNC_SDC ?= constraints/func.sdc

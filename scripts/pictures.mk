@@ -4,7 +4,7 @@ BUILD           ?= build/flow
 FINAL           ?= $(BUILD)/final
 PICTURE_DIR     ?= $(BUILD)/pictures
 PICTURE_THREADS ?= 4
-SIGNOFF_SPEF    ?= build/signoff/$(TOP)/parasitics/SS.spef
+SIGNOFF_SPEF    ?= build/signoff/$(GRADE_SIGNOFF)/parasitics/SS.spef
 PICTURES        := runs/layout.png runs/congestion.png runs/critical_path.png
 
 .PHONY: pictures placed-pictures

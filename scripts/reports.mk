@@ -1,8 +1,8 @@
 # Layout reports
 
 REPORTS_DIR    ?= build/reports
-SPEF           ?= build/signoff/$(TOP)/parasitics/SS.spef
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SPEF           ?= build/signoff/$(GRADE_SIGNOFF)/parasitics/SS.spef
+SIGNOFF_REPORT ?= build/signoff/$(GRADE_SIGNOFF)/report.json
 GROWTH_STAGES  := replace global spares scan place cts route final
 GROWTH_MACRO    = $(shell echo 'source $(FLOW_CONFIG); puts $$flow(macro)' | tclsh)
 GROWTH_DIR      = $(REPORTS_DIR)/growth
