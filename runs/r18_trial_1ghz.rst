@@ -35,9 +35,9 @@ Synthesis at 1.0 GHz gave 56,927 cells, 1,150 more than release 1.3's
 synthesis at 900 MHz. The starting utilization is 46.01% with the spare
 cells, 0.46 points above release 1.3's 45.55% and inside the floorplan
 check's window of 46% +/- 0.5%, with 0.49 points left below its top in the
-frozen outline. Sizing for speed stays with placement repair. Every other
-floorplan item passed (19 of 19), and the equivalence check proved the
-stitched netlist equal to the RTL.
+frozen outline. Sizing for speed stays with placement repair. All 19 items
+of the floorplan check passed, and the equivalence check proved the stitched
+netlist equal to the RTL.
 
 Placement
 ---------
@@ -69,10 +69,11 @@ final views                +37.8 ps    +11.6 ps    flow, extracted wires, FF for
 sign-off timing            +47.2 ps    +11.5 ps    ``slack``, 36 of 36 items passed
 =========================  ==========  ==========  ======================================
 
-The routed layout has 67,959 cells (18.4% SLVT, against 6.12% in release
-1.3 and the limit of 25%), and the router left no violation. The sign-off
-command's ``slack`` and ``electrical`` checks of the 1.0 GHz configuration
-passed on it (36 of 36 and 13 of 13 items). Shift setup is +1,621 ps at SS.
+The routed layout has 67,959 cells, 18.4% of them SLVT by the flow's count
+(6.12% in release 1.3, against the limit of 25%), and the router left no
+violation. The sign-off command's ``slack``, ``clocks`` and ``electrical``
+checks of the 1.0 GHz configuration passed on it (36 of 36, 22 of 22 and 13
+of 13 items). Shift setup is +1,569.2 ps at SS.
 
 Paths by class
 --------------
