@@ -16,6 +16,12 @@ set_routing_layers -signal $flow(signal_layers)
 set spef $::env(SPEF)
 read_spef $spef
 
+# Resolve the speed grade
+# The constraints source the grade's table from their own folder, which a copy elsewhere
+# cannot reach, so every copy below gets the figures of the grade in force instead.
+source [file join [file dirname $sdc_path] grade.tcl]
+set grade_lines [list "set grade {$grade} ;# $grade_name"]
+
 # Drop driving cells
 # Model writers count the clock port's driving cell into every arc, so the constraints are
 # read without their set_driving_cell lines. The helper's choice of reference register is
@@ -28,6 +34,10 @@ set dropped 0
 foreach line [split $source_text \n] {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
     incr dropped
+    continue
+  }
+  if {[regexp {^\s*source\s.*grade\.tcl\]?\s*$} $line]} {
+    lappend kept {*}$grade_lines
     continue
   }
   lappend kept $line
@@ -120,7 +130,9 @@ proc resolved_constraints {text arrivals chains} {
       continue
     }
     set comments [local_comments $comments]
-    if {[regexp {^source\s+\S*/sdc\.tcl$} $command]} {
+    if {[regexp {^source\s.*grade\.tcl\]?$} $command]} {
+      lappend out {*}$comments {*}$::grade_lines
+    } elseif {[regexp {^source\s+\S*/sdc\.tcl$} $command]} {
       lappend out {*}$comments
       lappend out "# Reference registers of the port budgets" \
         "# Each is the register nearest its clock's mean arrival on this layout at the slow corner." \

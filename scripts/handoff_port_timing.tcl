@@ -129,6 +129,11 @@ if {$::env(LIB) ne {}} {
     if {[regexp {^\s*set_driving_cell\s} $line]} {
       continue
     }
+    # Give the copy the grade in force, since it cannot source the table beside the constraints.
+    if {[regexp {^\s*source\s.*grade\.tcl\]?\s*$} $line]} {
+      source [file join [file dirname $::env(MODE_SDC)] grade.tcl]
+      set line "set grade {$grade}"
+    }
     if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
       set line {proc at_mean_arrival {clock} { return [list -clock $clock] }}
     }
