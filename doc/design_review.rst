@@ -727,8 +727,8 @@ preparation that builds both grades.
      - Taken. Each grade has its own design list, the constraints take the
        period from the grade variable, and the timing report, the activity
        run, the named mutants and the drop results take it from the grade.
-     - ``power`` and ``ir`` of both configurations in the first whole
-       sign-off of 2.0 (not run yet)
+     - ``power`` and ``ir`` of both configurations, passed in the first
+       whole sign-off at 1.0 GHz (r19)
    * - The bench fails at the faster clock. Release 1.3's bench at 1.0 ns
        passes 10 of 12 runs. The training and resets runs place their AHB
        accesses a fixed number of phase periods of 2,500 cycles after a

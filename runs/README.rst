@@ -30,6 +30,7 @@ r16     sign-off, 1.2      55,668     +49.8     0         +10.1       0         
 r16     sign-off, 1.3      55,777     +17.7     0         +10.1       0         0     8,899       1.3 in metal only, SIGNOFF PASS, 119 nets
 r17     release, both      55,777     +17.7     0         +10.1       0         0     8,899       releases 1.2 and 1.3 at the release bars
 r18     routed, 1.0 GHz    67,959     +47.2     0         +11.5 (FF)  0         -     9,201       trial at 1.0 GHz met; clk arrival +10.2 ps
+r19     sign-off (GDS)     68,074     +47.2     0         +11.5 (FF)  0         0     9,206       1.0 GHz: all but record; 900 MHz: rebuilt, record
 ======  =================  =========  ========  ========  ==========  ========  ====  ==========  ====================================
 
 Records
@@ -75,6 +76,8 @@ Records
 * ``r18_paths_placed.txt`` and ``r18_paths_routed.txt``: r18's worst paths
   by class on the placed database and on the final netlist with the
   sign-off parasitics, written by ``make path-summary``.
+* ``r19_signoff_1ghz.rst``: the first whole sign-off of the 1.0 GHz layout
+  in both configurations, with the project's checks and hand-off views.
 * ``placed_layout.png`` and ``placed_congestion.png``: r18's placed
   database, drawn by ``make placed-pictures``.
 

@@ -31,7 +31,7 @@ the 900 MHz grade's limits and `signoff/galatia_iq_1ghz.toml` against the
 | 1.1 | 238ab63 (layout, views), 6ce0d94 (record) | r12 (`make signoff`), r13 (release) | signed off and released, 30.10 mW |
 | 1.2 | 525b3a5 (layout, views), 5852c4d (record) | r14 (`make signoff`), r15 (release) | signed off and released, 29.91 mW |
 | 1.3 | 4abcb20 (layout, views), 7d0b4a5 (record) | r16 (`make signoff`), r17 (release) | metal revision 2 on release 1.2's placement, signed off and released, 29.93 mW |
-| 2.0 | HEAD | r18 (placed trial at 1.0 GHz) | under way, not signed off |
+| 2.0 | HEAD | r18 (trial at 1.0 GHz), r19 (first whole sign-off) | under way, not signed off: record, views, clock arrival and spare table open |
 
 To rebuild a release, check out its layout commit into an empty folder with
 the full history, link or make an empty `build/`, and run `make signoff`:
@@ -104,24 +104,38 @@ are the project's own files.
 
 The placed trial r18 synthesized and placed HEAD's RTL at 1.0 GHz with scan
 and spares and no RTL change for timing, at commit b301bab, and then took
-the same database through the tree, routing and the final views to see the
-gap after routing (`runs/r18_trial_1ghz.rst`).
+the same database through the tree, routing and the final views
+(`runs/r18_trial_1ghz.rst`, with each path class, its cause and the fix
+proposed). Run r19, a whole sign-off of that layout from a clean clone of
+commit 897cd61 with the hand-off rerun at 7df4006, gave every check that
+judges the layout a pass in both configurations; only the record of both
+and the released views of the 900 MHz one failed, and they stand in
+`signoff/pending` until 2.0's layout is final (`runs/r19_signoff_1ghz.rst`).
+HEAD is therefore not signed off.
 
-| Target, 1.0 GHz grade | Limit | Measured (r18) | State |
+| Target, 1.0 GHz grade | Limit | Measured (r19) | State |
 |---|---|---|---|
-| Setup at SS, func | 0 ps slack | +51.0 ps placed, ideal clocks; +47.2 ps routed (sign-off `slack`) | met by the trial, not signed off |
-| Hold at SS and FF, func and shift | 0 ps slack | +11.5 ps at FF (sign-off `slack`) | met by the trial, not signed off |
-| Port budgets: rename 396, load 549, training 495, issue, `rn_ready` and `rst_n` 450, AHB 1,250, `hresetn` 500 ps | met | `sdc` 25 of 25 (early); `slack` 36 of 36 on the routed trial | met by the trial |
-| Worst path of each class | 0 ps slack | `runs/r18_paths_placed.txt`, `runs/r18_paths_routed.txt`; thinnest port class `ld_cancel`, +60.0 ps placed | met by the trial |
-| Starting utilization (floorplan check) | 46% +/- 0.5% | 46.01% with spares | closed |
-| Mean clock arrival (integration) | within 5 ps of release 1.3 | `clk` 274.9/177.9 ps (+10.2/+5.7), `hclk` 159.7/100.0 ps at SS/FF (sign-off `clocks`) | open |
-| Clock skew at port registers, slew | 30 ps; 60 ps | 22.0 ps; 40.9 ps (`clocks`, 22 of 22) | met by the trial |
+| Setup at SS, func | 0 ps slack | +47.2 ps (+51.0 placed with ideal clocks, r18) | met, not signed off |
+| Setup at SS, shift | 0 ps slack | +1,569.2 ps | met |
+| Hold at SS and FF, func and shift | 0 ps slack | +11.5 ps at FF | met |
+| Port budgets: rename 396, load 549, training 495, issue, `rn_ready` and `rst_n` 450, AHB 1,250, `hresetn` 500 ps | met | `sdc` 25 of 25, `slack` 36 of 36 | met |
+| Worst path of each class | 0 ps slack | `runs/r18_paths_placed.txt`, `runs/r18_paths_routed.txt`; thinnest port class `ld_cancel`, +64.3 ps routed | met |
+| Pins, pin order and outline of release 1.1 | no change | `frozen` 3 of 3; abstract equal to release 1.3's | met |
+| Power at the workload (goal of 1.1) | at most 38.0 mW | 33.99 mW (30.97 at 900 MHz) | met, estimate (bank view) |
+| Static IR, func, bump model | 2.4% | 1.401% on the worst rail | met, estimate |
+| Static IR, shift at 50% toggle (own script) | 2.4% | 0.223% VDD, 0.204% VSS | met, estimate |
+| Mean clock arrival (integration) | within 5 ps of release 1.3 | `clk` 274.9/177.9 ps at SS/FF (+10.2/+5.7), `hclk` 159.7/100.0 ps | open |
+| Clock skew at port registers, clock slew | 30 ps; 60 ps | 22.0 ps; 40.9 ps | met |
 | Group clock trees (own script) | 20 ps, aim 15 ps | means 17.0 ps apart at SS, 12.3 at FF | passes 20 ps, aim open |
-| SLVT share (own script, flow's count) | at most 25% | 18.4% (6.12% in release 1.3) | met by the trial |
+| Starting utilization (floorplan check) | 46% +/- 0.5% | 46.01% with spares | met |
+| Spare cells (own script) | the specification's tables | 53 clusters against 49, revision 2 with no used spare | open (table) |
+| SLVT share (own script) | at most 25% | 18.36% (6.12% in release 1.3) | met |
+| DRC, LVS, routing, equivalence, crossings, gate simulation, coverage | no error, bars of the command | pass | met |
 | Bench at both core periods | 12 runs | 12 of 12 at 1.111, 1.05 and 1.0 ns | closed |
-| Mutants | bars of the command | 29 of 30 and 20 of 20 at both grades | closed by the bars |
-| Size | about 50,000 cells | 56,927 synthesized, 67,959 routed | `ENTRIES` = 40 |
-| Power, IR, DRC, LVS, gate simulation, own checks, views | specification | not run on this layout | open |
+| Mutants | bars of the command | 29 of 30 and 20 of 20 at both grades; named 6 of 6 | met |
+| Scan shift, unknown outputs after reset (own scripts) | 16 chains; none | 16 of 16; none | met |
+| Hand-off views read back, models against flat timing (own checks) | every view; 5 ps or 3%, 20 ps or 5% | pass; worst 0.34 ps optimistic, 10.72 ps pessimistic | met |
+| Size | about 50,000 cells | 56,919 synthesized, 68,074 placed | `ENTRIES` = 40 |
 
 Open toward 2.0:
 
@@ -129,6 +143,11 @@ Open toward 2.0:
   to 177.9 ps at FF, over the 5 ps that chip integration allows, while
   `hclk`'s stayed within 1 ps. The closure is to hold them to release 1.3's
   by an own check.
+* The specification's spare table is release 1.2's (49 clusters), and the
+  spare stage gives the new placement 53 for the same 22 um aim. Every
+  register is within 21.4 um of a cluster.
+* The record of both configurations and the released views wait for 2.0's
+  final layout.
 * After the tree, every register-to-register class loses 38 to 58 ps to
   skew, up to about 27 ps of it the derate on some 275 ps of insertion. The
   routed worst path also carries three hold buffers (about 108 ps).
@@ -137,16 +156,15 @@ Open toward 2.0:
 * The starting utilization, 46.01%, leaves 0.49 points below the floorplan
   check's top in the frozen outline, so RTL changes for speed have little
   room for area.
-* The SLVT share rose from 6.12% to 18.4% against the limit of 25%.
-* `views/` holds release 1.3's views, so the 900 MHz configuration's
-  `rebuilt` check fails on HEAD's layout until 2.0's views are made.
-* The whole sign-off, power, drop, DRC, LVS, gate simulation and the own
-  checks were not run on a 1.0 GHz layout.
+* The SLVT share rose from 6.12% to 18.36% against the limit of 25%, and the
+  functional hold buffers from 2,121 to 2,535.
 * One mutant survives both draws: the starved flag held at 1 in the
   starvation counter's gate enable, a weakness of every release, which the
   bench cannot see without reaching inside the design. A pair's priority
   bit in select, which survived the first 1.0 GHz draw, is now caught by a
   sweep of every pair of entries in the starve run.
+* The 1.0 GHz figures of bank timing, power and drop rest on the kit's
+  typical-only SRAM view and are estimates.
 
 ## Building
 
