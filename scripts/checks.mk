@@ -27,13 +27,13 @@ checks: $(CHECKS)
 check-scan-shift:
 	@echo "check: scan shift, capture and shift on $(SCAN_NETLIST)"
 	SIMULATOR='$(SIMULATOR)' python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	  --out $(CHECKS_DIR)/scan_shift --timeout $(CHECK_TIMEOUT)
+	  --out $(CHECKS_DIR)/scan_shift --timeout $(CHECK_TIMEOUT) --period-ns $(CORE_PERIOD_NS)
 
 # Look for unknown outputs after reset
 check-reset-x:
 	@echo "check: outputs after reset on $(SCAN_NETLIST)"
 	SIMULATOR='$(SIMULATOR)' python3 scripts/reset_x.py --netlist $(SCAN_NETLIST) --out $(CHECKS_DIR)/reset_x \
-	  --timeout $(CHECK_TIMEOUT)
+	  --timeout $(CHECK_TIMEOUT) --period-ns $(CORE_PERIOD_NS)
 
 # Count SLVT cells
 check-slvt:

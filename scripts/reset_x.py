@@ -36,7 +36,8 @@ def check(args):
     out_dir = Path(args.out)
     out_dir.mkdir(parents=True, exist_ok=True)
     files = sources(args, out_dir) + [ROOT / "tests" / "bank_model.sv", ROOT / "tests" / "reset_x_tb.sv"]
-    lines = run_simulation(files, "reset_x_tb", [f"+cycles={args.cycles}"], out_dir / "run", args.timeout, TAG)
+    plusargs = [f"+cycles={args.cycles}", f"+period_ns={args.period_ns}"]
+    lines = run_simulation(files, "reset_x_tb", plusargs, out_dir / "run", args.timeout, TAG)
 
     # Read the run
     releases = {}
@@ -97,6 +98,7 @@ def main():
     parser.add_argument("--netlist", default="build/flow/scan/galatia_iq.v")
     parser.add_argument("--rtl", action="store_true", help="simulate the RTL of design.json instead")
     parser.add_argument("--cycles", type=int, default=400, help="clk cycles after rst_n is released")
+    parser.add_argument("--period-ns", type=float, required=True, help="clk period of the grade")
     parser.add_argument("--out", default="build/checks/reset_x")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the simulation")
     args = parser.parse_args()

@@ -231,7 +231,7 @@ def check(args):
     log(TAG, f"cell library with {sequential} sequential wrappers in {out_dir / 'cells'}")
     cycles = max(chain["length"] for chain in chains.values()) + MARGIN_CYCLES
     sources = files + [Path(args.netlist).resolve(), ROOT / "tests" / "bank_model.sv", ROOT / "tests" / "scan_shift_tb.sv"]
-    plusargs = [f"+shift_cycles={cycles}", "+pattern_seed=1", "+bank_zero", "+bank_trace"]
+    plusargs = [f"+shift_cycles={cycles}", f"+period_ns={args.period_ns}", "+pattern_seed=1", "+bank_zero", "+bank_trace"]
     runs = []
     for run in (1, 2):
         lines = run_simulation(sources, "scan_shift_tb", plusargs, out_dir / f"run{run}", args.timeout, TAG)
@@ -307,6 +307,7 @@ def main():
     parser.add_argument("--chains", default="build/flow/scan/chains.tcl")
     parser.add_argument("--out", default="build/checks/scan_shift")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each simulation")
+    parser.add_argument("--period-ns", type=float, required=True, help="clk period of the grade, for the capture pulse")
     args = parser.parse_args()
     main_guard(TAG, lambda: check(args))
 

@@ -4,7 +4,6 @@
 
 module reset_x_tb;
 
-  localparam real CLK_HALF_NS = 0.5555;
   localparam real HCLK_HALF_NS = 1.25;
   localparam int OWN_EDGES = 16;
   localparam int OTHER_EDGES = 8;
@@ -70,8 +69,18 @@ module reset_x_tb;
   int unknown_control;
   int unknown_data;
   int cycles;
+  real clk_half_ns;
 
-  always #(CLK_HALF_NS) clk = ~clk;
+  // Run clk at the grade's period
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "reset: +period_ns is required");
+    end
+    clk_half_ns = period_ns / 2.0;
+    forever #(clk_half_ns) clk = ~clk;
+  end
+
   always #(HCLK_HALF_NS) hclk = ~hclk;
 
   always @(posedge clk) clk_edges++;
@@ -137,7 +146,7 @@ module reset_x_tb;
 
   // Show the start from X
   initial begin
-    #(CLK_HALF_NS / 2.0);
+    #(HCLK_HALF_NS / 8.0);
     $display("reset: before the first edge, %0d of %0d control bits unknown",
              $countbits({rn_ready, iss_valid, iss_dst_valid, ahb_hreadyout, ahb_hresp}, 1'bx, 1'bz),
              $bits({rn_ready, iss_valid, iss_dst_valid, ahb_hreadyout, ahb_hresp}));
@@ -147,7 +156,7 @@ module reset_x_tb;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 400;
     wait (rst_n && hresetn);
     repeat (cycles) @(posedge clk);
-    #(CLK_HALF_NS / 2.0);
+    #(clk_half_ns / 2.0);
     $display("reset: %0d core and %0d fabric samples, %0d unknown control bits, %0d unknown data bits",
              core_samples, fabric_samples, unknown_control, unknown_data);
     $display("reset: done at %0.3f ns", $realtime);

@@ -6,6 +6,7 @@ module scan_shift_tb;
 
   localparam int CHAINS = 16;
   localparam real QUIET_NS = 20.0;
+  real period_ns;
 
   logic         clk = 1'b0;
   logic         hclk = 1'b0;
@@ -111,7 +112,7 @@ module scan_shift_tb;
     $display("scan: scan_en low at %0.3f ns", $realtime);
     #(QUIET_NS);
     clk = 1'b1;
-    #0.556 clk = 1'b0;
+    #(period_ns / 2.0) clk = 1'b0;
     #5.0 hclk = 1'b1;
     #1.25 hclk = 1'b0;
     $display("scan: capture pulses on clk and hclk by %0.3f ns", $realtime);
@@ -125,6 +126,9 @@ module scan_shift_tb;
   initial begin
     if (!$value$plusargs("shift_cycles=%d", shift_cycles)) begin
       $fatal(1, "scan: +shift_cycles is required");
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "scan: +period_ns is required");
     end
     if (!$value$plusargs("pattern_seed=%d", seed)) seed = 1;
     for (int chain = 0; chain < CHAINS; chain++) begin
