@@ -84,6 +84,11 @@ model check                 worst 0.34 ps optimistic, 10.72 ps pessimistic      
 hand-off negative cases     every spoiled view fails its check                      pass
 ==========================  ======================================================  ======
 
+At commit 897cd61 the unknown-output and scan harnesses still ran ``clk`` at
+1.111 ns, without delays. From commit bf4a921 they take the grade's period,
+and on the same final netlist at 1.0 ns both pass again (16 of 16 chains,
+0 unknown control and data bits).
+
 The spare check fails only on its table: the specification gives release
 1.2's 49 clusters (entries 14, matrices 10, predictor 15), and the spare
 stage gives this placement 53 for the same 22 um aim (entries 19, matrices
