@@ -16,10 +16,17 @@ SPARES_DB     ?= $(FINAL)/$(TOP).odb
 SPARES_SPEC   ?= doc/specification.rst
 SPARES_REVISION ?=
 SPARES_USED   ?=
+ARRIVAL_DEF     ?= $(FINAL)/$(TOP).def
+ARRIVAL_SPEF_SS ?= build/handoff/$(TOP)_ss.spef
+ARRIVAL_SPEF_FF ?= build/handoff/$(TOP)_ff.spef
+ARRIVAL_CHAINS  ?= $(SCAN_CHAINS)
+ARRIVAL_SPEC    ?= doc/specification.rst
+ARRIVAL_LIMIT   ?= 5
+ARRIVAL_THREADS ?= 2
 NEGATIVE_DIR   = $(CHECKS_DIR)/negative
 
-CHECKS := check-scan-shift check-reset-x check-slvt check-ir-shift check-spares
-.PHONY: checks check-negative late-branch spare-loaded named-mutants named-mutants-negative $(CHECKS)
+CHECKS := check-scan-shift check-reset-x check-slvt check-ir-shift check-spares check-clock-arrival
+.PHONY: checks check-negative late-branch late-clock-root spare-loaded spare-removed named-mutants named-mutants-negative $(CHECKS)
 
 checks: $(CHECKS)
 
@@ -75,6 +82,49 @@ check-spares:
 	    echo "FAIL check_spares: the session ended with status $$status and no verdict"; status=1; fi; \
 	  exit $$status
 
+# Hold mean clock arrivals
+# Chip integration balances its tree to the block's mean clock arrivals, which must stay
+# within ARRIVAL_LIMIT ps of release 1.3's, the specification's table, at SS and FF. Four
+# sessions run side by side, the clocks of func and of shift at each corner, each with one
+# corner's libraries and that corner's parasitics, because with several corners read the
+# latencies mix corners. Each session prints one line a clock and writes its figures; one
+# that ends with an error or without figures fails the check.
+ARRIVAL_DIR     = $(CHECKS_DIR)/clock_arrival
+ARRIVAL_CLOCKS  = $(if $(filter func,$(1)),clk hclk,scan_clk0 scan_clk1 scan_clk2 scan_clk3)
+ARRIVAL_SDC     = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
+ARRIVAL_SESSIONS := func_slow func_fast shift_slow shift_fast
+check-clock-arrival: THREADS = $(ARRIVAL_THREADS)
+check-clock-arrival:
+	@echo "check: mean clock arrivals of $(ARRIVAL_DEF) with $(ARRIVAL_SPEF_SS) and $(ARRIVAL_SPEF_FF)"
+	@rm -rf $(ARRIVAL_DIR) && mkdir -p $(foreach session,$(ARRIVAL_SESSIONS),$(ARRIVAL_DIR)/$(session))
+	@$(foreach session,$(ARRIVAL_SESSIONS),$(call arrival_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))) \
+	  wait; status=0; \
+	  for session in $(ARRIVAL_SESSIONS); do \
+	    log=$(ARRIVAL_DIR)/$$session/clock_arrival.log; \
+	    grep -h '^timing:\|^clock_arrival' $$log 2>/dev/null; \
+	    if [ "$$(cat $(ARRIVAL_DIR)/$$session/status)" != 0 ] || [ ! -s $(ARRIVAL_DIR)/$$session/figures.txt ]; then \
+	      tail -3 $(ARRIVAL_DIR)/$$session/clock_arrival.out; \
+	      echo "clock_arrival: the $$session session ended with status $$(cat $(ARRIVAL_DIR)/$$session/status) and no figures"; \
+	      status=1; fi; \
+	  done; \
+	  if [ $$status -ne 0 ]; then echo "FAIL clock_arrival: a session of $(ARRIVAL_DEF) gave no figures"; exit 1; fi; \
+	  figures=$(ARRIVAL_DIR)/figures.txt; \
+	  { echo "# Mean clock arrivals of $(ARRIVAL_DEF), written by make check-clock-arrival"; \
+	    echo "# clock mode corner figure_ps reference_ps difference_ps state"; \
+	    cat $(foreach session,$(ARRIVAL_SESSIONS),$(ARRIVAL_DIR)/$(session)/figures.txt) | grep -v '^\#'; } > $$figures; \
+	  count=$$(grep -vc '^\#' $$figures); \
+	  over=$$(awk '!/^\#/ && $$7 != "within" {printf "%s%s %s %+.1f ps", sep, $$1, $$3, $$6; sep = ", "}' $$figures); \
+	  worst=$$(awk '!/^\#/ {d = $$6 < 0 ? -$$6 : $$6; if (d >= w) {w = d; s = sprintf("%s at %s %+.2f ps", $$1, $$3, $$6)}} END {print s}' \
+	    $$figures); \
+	  if [ $$count -ne 12 ]; then echo "FAIL clock_arrival: $$count figures of $(ARRIVAL_DEF), not 12"; exit 1; fi; \
+	  if [ -n "$$over" ]; then \
+	    echo "FAIL clock_arrival: $$over, more than $(ARRIVAL_LIMIT) ps from release 1.3's mean arrivals"; exit 1; fi; \
+	  echo "PASS clock_arrival: 6 clocks at SS and FF within $(ARRIVAL_LIMIT) ps of release 1.3's mean arrivals, farthest $$worst"
+
+# One session of the arrival check, in the background
+# Arguments: mode, corner. Its status is left in the session's folder.
+arrival_session = ( IN_DEF=$(ARRIVAL_DEF) SPEF=$(if $(filter slow,$(2)),$(ARRIVAL_SPEF_SS),$(ARRIVAL_SPEF_FF)) CORNER=$(2) MODE=$(1) MODE_SDC=$(call ARRIVAL_SDC,$(1)) CLOCKS="$(call ARRIVAL_CLOCKS,$(1))" SCAN_CHAINS=$(ARRIVAL_CHAINS) SPEC=$(ARRIVAL_SPEC) FIGURES=$(ARRIVAL_DIR)/$(1)_$(2)/figures.txt LIMIT=$(ARRIVAL_LIMIT) STAGE_DIR=$(ARRIVAL_DIR)/$(1)_$(2) timeout $(CHECK_TIMEOUT) openroad -threads $(ARRIVAL_THREADS) -no_splash -exit -log $(ARRIVAL_DIR)/$(1)_$(2)/clock_arrival.log scripts/clock_arrival.tcl > $(ARRIVAL_DIR)/$(1)_$(2)/clock_arrival.out 2>&1; echo $$? > $(ARRIVAL_DIR)/$(1)_$(2)/status ) &
+
 # Fail on bad inputs
 # Each check must fail, with its verdict line, on an input made to break it.
 define expect_failure
@@ -97,6 +147,12 @@ check-negative:
 	$(call expect_failure,clock-spread,SPREAD_DB=$(NEGATIVE_DIR)/late_branch.odb)
 	$(MAKE) --no-print-directory spare-loaded LOADED_IN=$(SPARES_DB) LOADED_OUT=$(NEGATIVE_DIR)/spare_loaded.odb
 	$(call expect_failure,check-spares,SPARES_DB=$(NEGATIVE_DIR)/spare_loaded.odb)
+	$(MAKE) --no-print-directory spare-removed SPARE_CASE=removed REMOVED_IN=$(SPARES_DB) REMOVED_OUT=$(NEGATIVE_DIR)/spare_removed.odb
+	$(call expect_failure,check-spares,SPARES_DB=$(NEGATIVE_DIR)/spare_removed.odb)
+	$(MAKE) --no-print-directory spare-removed SPARE_CASE=reach REMOVED_IN=$(SPARES_DB) REMOVED_OUT=$(NEGATIVE_DIR)/spare_reach.odb
+	$(call expect_failure,check-spares,SPARES_DB=$(NEGATIVE_DIR)/spare_reach.odb)
+	$(MAKE) --no-print-directory late-clock-root LATE_ROOT_IN=$(basename $(ARRIVAL_DEF)).odb LATE_ROOT_OUT=$(NEGATIVE_DIR)/late_clock_root.def
+	$(call expect_failure,check-clock-arrival,ARRIVAL_DEF=$(NEGATIVE_DIR)/late_clock_root.def)
 
 # Delay one gated branch
 LATE_IN  ?= $(FINAL)/$(TOP).odb
@@ -105,6 +161,19 @@ late-branch:
 	@mkdir -p $(dir $(LATE_OUT)) $(NEGATIVE_DIR)
 	IN_DB=$(LATE_IN) OUT_DB=$(LATE_OUT).new $(call layout,tests/cases/late_branch.tcl,$(NEGATIVE_DIR))
 	@mv $(LATE_OUT).new $(LATE_OUT)
+
+# Weaken the clk root buffer
+# The first buffer of the clk tree that drives more than one load takes a much weaker
+# master of its kind, with its nets and wires unchanged, so that the parasitics still fit
+# and every clk register comes late. The result is a DEF, as the arrival check reads.
+LATE_ROOT_IN  ?= $(FINAL)/$(TOP).odb
+LATE_ROOT_OUT ?= $(NEGATIVE_DIR)/late_clock_root.def
+late-clock-root:
+	@mkdir -p $(dir $(LATE_ROOT_OUT)) $(NEGATIVE_DIR)
+	IN_DB=$(LATE_ROOT_IN) OUT_DEF=$(LATE_ROOT_OUT).new $(call layout,tests/cases/late_clock_root.tcl,$(NEGATIVE_DIR)) || \
+	  { tail -3 $(NEGATIVE_DIR)/late_clock_root.out; exit 1; }
+	@grep -h '^late_clock_root:' $(NEGATIVE_DIR)/late_clock_root.log
+	@mv $(LATE_ROOT_OUT).new $(LATE_ROOT_OUT)
 
 # Load one spare gate
 # LOADED_SPARE names another gate than the case's, and one in SPARES_USED is refused.
@@ -117,6 +186,20 @@ spare-loaded:
 	  $(call layout,tests/cases/spare_loaded.tcl,$(NEGATIVE_DIR)) || { tail -3 $(NEGATIVE_DIR)/spare_loaded.out; exit 1; }
 	@grep -h '^spare_loaded:' $(NEGATIVE_DIR)/spare_loaded.log
 	@mv $(LOADED_OUT).new $(LOADED_OUT)
+
+# Remove a spare cluster or move a register out of reach
+# SPARE_CASE=removed takes out every cell of one cluster, and SPARE_CASE=reach moves one
+# register to the core corner farthest from the clusters.
+REMOVED_IN    ?= $(FINAL)/$(TOP).odb
+REMOVED_OUT   ?= $(NEGATIVE_DIR)/spare_$(SPARE_CASE).odb
+SPARE_CASE    ?= removed
+SPARE_CLUSTER ?=
+spare-removed:
+	@mkdir -p $(dir $(REMOVED_OUT)) $(NEGATIVE_DIR)
+	IN_DB=$(REMOVED_IN) OUT_DB=$(REMOVED_OUT).new SPARE_CASE=$(SPARE_CASE) SPARE_CLUSTER=$(SPARE_CLUSTER) \
+	  $(call layout,tests/cases/spare_removed.tcl,$(NEGATIVE_DIR)) || { tail -3 $(NEGATIVE_DIR)/spare_removed.out; exit 1; }
+	@grep -h '^spare_removed:' $(NEGATIVE_DIR)/spare_removed.log
+	@mv $(REMOVED_OUT).new $(REMOVED_OUT)
 
 # Run the named mutants
 # Each mutant in tests/cases/mutants/, applied to a copy of rtl/, tb/ and model/, must fail

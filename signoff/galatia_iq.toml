@@ -135,3 +135,11 @@ command = "make check-spares SPARES_DB=build/flow/final/galatia_iq.odb"
 says = "FAIL check_spares"
 needs = ["build/flow/final/galatia_iq.odb"]
 release = true
+
+[[fault]]
+name = "late_clock_root"
+build = "make late-clock-root LATE_ROOT_IN=build/flow/final/galatia_iq.odb LATE_ROOT_OUT=build/flow/final/galatia_iq.def"
+command = "make check-clock-arrival ARRIVAL_DEF=build/flow/final/galatia_iq.def ARRIVAL_SPEF_SS=build/handoff/galatia_iq_ss.spef ARRIVAL_SPEF_FF=build/handoff/galatia_iq_ff.spef ARRIVAL_CHAINS=build/flow/scan/chains.tcl"
+says = "FAIL clock_arrival"
+needs = ["build/flow/final/galatia_iq.odb", "build/flow/final/galatia_iq.def", "build/handoff/galatia_iq_ss.spef", "build/handoff/galatia_iq_ff.spef", "build/flow/scan/chains.tcl"]
+release = true

@@ -61,6 +61,15 @@ figure = "power_mw"
 max = 38.0
 
 # Inputs that the function does not use
+# Released views, held equal to the ones built from the final layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
 [[allow]]
 what = "unread_input"
 names = ["rn_la_pc[0]", "rn_la_pc[1]", "rn_la_pc[48]", "rn_la_pc[49]", "rn_la_pc[96]", "rn_la_pc[97]", "rn_la_pc[144]", "rn_la_pc[145]", "tr_pc[0]", "tr_pc[1]", "tr_pc[48]", "tr_pc[49]"]
@@ -76,3 +85,62 @@ reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] decides w
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a chain crosses from one scan group to the next, held by the launching group's clock"
+
+# Bad inputs of the project's own checks
+# Each damages the final layout or its constraints in a copy, and the check
+# must then fail with its verdict line. The checks that take the core period or
+# the limits from the grade run at this configuration's grade.
+[[fault]]
+name = "scan_bypass"
+build = "python3 scripts/netlist_edit.py build/flow/final/galatia_iq.v tests/cases/scan_bypass.edit build/flow/final/bad.v && mv build/flow/final/bad.v build/flow/final/galatia_iq.v"
+command = "make check-scan-shift GRADE=1ghz SCAN_NETLIST=build/flow/final/galatia_iq.v SCAN_CHAINS=build/flow/scan/chains.tcl"
+says = "FAIL scan_shift"
+needs = ["build/flow/final/galatia_iq.v", "build/flow/scan/chains.tcl"]
+release = true
+
+[[fault]]
+name = "fabric_reset_tied"
+build = "python3 scripts/netlist_edit.py build/flow/final/galatia_iq.v tests/cases/fabric_reset_tied.edit build/flow/final/bad.v && mv build/flow/final/bad.v build/flow/final/galatia_iq.v"
+command = "make check-reset-x GRADE=1ghz SCAN_NETLIST=build/flow/final/galatia_iq.v"
+says = "FAIL reset_x"
+needs = ["build/flow/final/galatia_iq.v"]
+release = true
+
+[[fault]]
+name = "slvt_heavy"
+build = "sed -i -E 's/(_ASAP7_75t_)(R|L) /\\1SL /' build/flow/final/galatia_iq.def"
+command = "make check-slvt SLVT_DESIGN=build/flow/final/galatia_iq.def"
+says = "FAIL slvt_share"
+needs = ["build/flow/final/galatia_iq.def"]
+
+[[fault]]
+name = "shift_overclock"
+build = "cat tests/cases/shift_overclock.sdc >> constraints/shift.sdc"
+command = "make check-ir-shift GRADE=1ghz LIMITS=signoff/galatia_iq_1ghz.limits.toml IR_DB=build/flow/final/galatia_iq.odb SCAN_CHAINS=build/flow/scan/chains.tcl"
+says = "FAIL ir_shift"
+needs = ["build/flow/final/galatia_iq.odb", "build/flow/scan/chains.tcl"]
+release = true
+
+[[fault]]
+name = "late_branch"
+build = "make late-branch LATE_IN=build/flow/final/galatia_iq.odb LATE_OUT=build/flow/final/galatia_iq.odb"
+command = "make clock-spread GRADE=1ghz SPREAD_DB=build/flow/final/galatia_iq.odb"
+says = "FAIL clock_spread"
+needs = ["build/flow/final/galatia_iq.odb"]
+release = true
+
+[[fault]]
+name = "spare_loaded"
+build = "make spare-loaded LOADED_IN=build/flow/final/galatia_iq.odb LOADED_OUT=build/flow/final/galatia_iq.odb"
+command = "make check-spares SPARES_DB=build/flow/final/galatia_iq.odb"
+says = "FAIL check_spares"
+needs = ["build/flow/final/galatia_iq.odb"]
+release = true
+
+[[fault]]
+name = "late_clock_root"
+build = "make late-clock-root LATE_ROOT_IN=build/flow/final/galatia_iq.odb LATE_ROOT_OUT=build/flow/final/galatia_iq.def"
+command = "make check-clock-arrival GRADE=1ghz ARRIVAL_DEF=build/flow/final/galatia_iq.def ARRIVAL_SPEF_SS=build/handoff/galatia_iq_ss.spef ARRIVAL_SPEF_FF=build/handoff/galatia_iq_ff.spef ARRIVAL_CHAINS=build/flow/scan/chains.tcl"
+says = "FAIL clock_arrival"
+needs = ["build/flow/final/galatia_iq.odb", "build/flow/final/galatia_iq.def", "build/handoff/galatia_iq_ss.spef", "build/handoff/galatia_iq_ff.spef", "build/flow/scan/chains.tcl"]
+release = true
