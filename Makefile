@@ -27,7 +27,7 @@ export THREADS FLOW_SDC FUNC_SDC
 
 include tools/tools.mk
 
-STAGES := synth floorplan grid ir replace global spares scan place report cts route final
+STAGES := synth floorplan grid ir replace global spares scan place report cts route recover trim final
 .PHONY: $(STAGES) ci-flow check-floorplan clock-spread FORCE
 .DELETE_ON_ERROR:
 
@@ -137,13 +137,46 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	IN_DB=$(BUILD)/cts/$(TOP).odb SCAN_CHAINS=$(BUILD)/scan/chains.tcl $(call layout,flow/route.tcl,$(@D))
 	@grep -h '^flow:\|worst slack\|overflow' $(@D)/route.log
 
+# Recover threshold voltage
+$(BUILD)/recover/inputs.sha256: FORCE $(BUILD)/route/$(TOP).odb $(FLOW_SDC) $(GRADE_TCL) flow/vt_recovery.tcl tools/hooks.tcl $(LOAD)
+	$(call input_hash)
+$(BUILD)/recover/$(TOP).odb: $(BUILD)/recover/inputs.sha256
+	@echo "flow: threshold recovery"
+	IN_DB=$(BUILD)/route/$(TOP).odb $(call layout,flow/vt_recovery.tcl,$(@D))
+	@grep -h '^flow:' $(@D)/vt_recovery.log | tail -12
+
+# Trim clock arrivals
+# The layout is extracted as the sign-off command does, and the clock arrival check
+# measures every clock in its mode at both corners against the specification's figures.
+# Clocks that come early get delay cells at their ports, and the check runs again on the
+# result, which make signoff judges.
+TRIM := $(BUILD)/trim
+define measure_arrivals
+	@mkdir -p $(2)
+	FINAL_DEF=$(1) SPEF=$(2)/extracted.spef $(call layout,flow/handoff_extract.tcl,$(2)) || \
+	  { tail -20 $(2)/handoff_extract.log; exit 1; }
+	-@$(MAKE) --no-print-directory check-clock-arrival ARRIVAL_DEF=$(1) ARRIVAL_SPEF_SS=$(2)/extracted.spef \
+	  ARRIVAL_SPEF_FF=$(2)/extracted.spef ARRIVAL_CHAINS=$(BUILD)/scan/chains.tcl CHECKS_DIR=$(2) | grep '^clock_arrival:\|^PASS\|^FAIL'
+	@test $$(grep -vc '^#' $(2)/clock_arrival/figures.txt) -eq 12 || { echo "flow: clock arrivals missing in $(2)"; exit 1; }
+endef
+$(TRIM)/inputs.sha256: FORCE $(BUILD)/recover/$(TOP).odb $(FLOW_SDC) $(GRADE_TCL) $(FUNC_SDC) constraints/shift.sdc \
+  flow/trim.tcl flow/handoff_extract.tcl scripts/clock_arrival.tcl doc/specification.rst tools/hooks.tcl $(LOAD)
+	$(call input_hash)
+$(TRIM)/$(TOP).odb: $(TRIM)/inputs.sha256
+	@echo "flow: clock arrival trim"
+	$(call measure_arrivals,$(BUILD)/recover/$(TOP).def,$(TRIM)/before)
+	IN_DB=$(BUILD)/recover/$(TOP).odb SPEF=$(TRIM)/before/extracted.spef MEASURED=$(TRIM)/before/clock_arrival/figures.txt \
+	  $(call layout,flow/trim.tcl,$(@D))
+	@grep -h '^flow:' $(@D)/trim.log
+	$(call measure_arrivals,$(@D)/$(TOP).def,$(TRIM)/after)
+
 # Write final views
 FINAL := $(BUILD)/final
-$(FINAL)/inputs.sha256: FORCE $(BUILD)/route/$(TOP).odb flow/final.tcl flow/timing.tcl scripts/def_to_gds.py $(LOAD)
+$(FINAL)/inputs.sha256: FORCE $(TRIM)/$(TOP).odb flow/final.tcl flow/timing.tcl scripts/def_to_gds.py $(LOAD)
 	$(call input_hash)
 $(FINAL)/$(TOP).gds: $(FINAL)/inputs.sha256
 	@echo "flow: final views"
-	IN_DB=$(BUILD)/route/$(TOP).odb $(call layout,flow/final.tcl,$(@D))
+	IN_DB=$(TRIM)/$(TOP).odb $(call layout,flow/final.tcl,$(@D))
 	@grep -h '^flow:' $(@D)/final.log
 	$(PYTHON_EXE) scripts/def_to_gds.py $(@D)/$(TOP).def $(@D)/unchecked.gds > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@grep -h '^gds' $(@D)/gds.log
@@ -174,6 +207,8 @@ place: $(BUILD)/place/$(TOP).odb $(BUILD)/report/timing.rpt $(BUILD)/ir/ir.rpt
 report: $(BUILD)/report/timing.rpt
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
+recover: $(BUILD)/recover/$(TOP).odb
+trim: $(TRIM)/$(TOP).odb
 final: $(FINAL)/$(TOP).gds $(FINAL)/timing_slow.rpt $(FINAL)/timing_fast.rpt
 
 # Check floorplan targets
@@ -244,7 +279,8 @@ signoff: final bumps frozen-start
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_CONFIG_1GHZ) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks clock-spread SPREAD_DB=$(FINAL)/$(TOP).odb SCAN_NETLIST=$(FINAL)/$(TOP).v \
-	  SLVT_DESIGN=$(FINAL)/$(TOP).def IR_DB=$(FINAL)/$(TOP).odb
+	  SLVT_DESIGN=$(FINAL)/$(TOP).def IR_DB=$(FINAL)/$(TOP).odb ARRIVAL_DEF=$(FINAL)/$(TOP).def \
+	  ARRIVAL_SPEF_SS=$(HANDOFF)/$(TOP)_ss.spef ARRIVAL_SPEF_FF=$(HANDOFF)/$(TOP)_ff.spef
 	$(MAKE) named-mutants-negative
 	$(MAKE) handoff-reports handoff-negative cell-growth hold-causes path-summary pictures
 

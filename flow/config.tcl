@@ -165,16 +165,39 @@ set flow(group_spread)      20
 set flow(clock_gate_cells)  ICG*
 set flow(bank_clock_gate)   ICGx6p67DC_ASAP7_75t_SL
 
+# Register clock gates are built at x5 drive, so that each entry's gate reaches its 39
+# flops, spread over up to 130 um, through one level of buffers less. At x2 these gated
+# branches were the deepest of the tree, and every other register was delayed to them.
+set flow(register_clock_gate) ICGx5_ASAP7_75t_SL
+
 # Bank clocks lead the ungated group 0 flops by 8 ps at SS, so that the bank view's 50 ps
 # input hold needs fewer buffers; the bar on the spread is 20 ps. A bank gate's buffer joins
 # tree nets whose driver lies within 110 um of the bank clock pin.
 set flow(bank_clock_lead)   8
 set flow(bank_gate_reach)   110
 
+# Clock arrival trim
+# Chip integration balances its tree to the block's mean clock arrivals, which must stay
+# within 5 ps of release 1.3's. A clock more than 2 ps early after routing gets delay
+# cells at its port, chosen from these for the nearest sum at both corners, a cell's delay
+# at FF taken as 0.6 of that at SS.
+set flow(arrival_tolerance)   5.0
+set flow(arrival_trim_least)  2.0
+set flow(arrival_trim_cells)  {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set flow(arrival_fast_ratio)  0.6
+
 # Timing repair
 set flow(setup_margin)      5
 set flow(hold_margin)       10
 set flow(scan_branch_buffer) BUFx2_ASAP7_75t_R
+
+# Threshold recovery
+# After routing, SLVT cells go back to LVT, then RVT, where every path through them keeps
+# 40 ps of setup slack in the flow's extracted timing. On the trial layout of run r18 that
+# timing read at most 8 ps more than the sign-off command on any endpoint, and 40 ps kept
+# the command's worst slack within 1 ps of its value before the swaps, where 20 ps gave up
+# 20 ps of it to save 0.05 mW more at the workload.
+set flow(vt_recovery_margin) 40.0
 
 # Routing
 set flow(filler_cells)      {}

@@ -32,6 +32,18 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [llength $bank_gates] bank clock gates taken off the tree"
 
+# Size up register clock gates
+set gate_master [[ord::get_db] findMaster $flow(register_clock_gate)]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![clock_gate $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  $inst swapMaster $gate_master
+  incr resized
+}
+puts "flow: $resized register clock gates set to $flow(register_clock_gate)"
+
 # Build group trees
 # The upper half of the levels get double spacing against coupling on their long nets.
 if {![run_hook clock_tree]} {

@@ -21,6 +21,7 @@ CLASSES = [
     ("lockups", "scan lockup latches", "name", r"^scan_lockup_", True),
     ("clock", "clock tree buffers", "name", r"^(clkbuf|clkinv|clkload)_", True),
     ("bank_clock", "bank clock buffers", "name", r"^bank_clock_buffer_\d+$", True),
+    ("arrival_trim", "clock arrival trim (arrival_trim)", "name", r"^arrival_trim_\w+$", True),
     ("setup", "setup repair (rebuffer, split, remap, clone)", "name", r"^(rebuffer|split|remap|clone)\d+$", True),
     ("hold", "hold repair (hold)", "name", r"^hold\d+$", True),
     ("scan_branch", "hold repair, scan branch splits (scan_branch)", "name", r"^scan_branch\d+$", True),

@@ -3,7 +3,7 @@
 REPORTS_DIR    ?= build/reports
 SPEF           ?= build/signoff/$(GRADE_SIGNOFF)/parasitics/SS.spef
 SIGNOFF_REPORT ?= build/signoff/$(GRADE_SIGNOFF)/report.json
-GROWTH_STAGES  := replace global spares scan place cts route final
+GROWTH_STAGES  := replace global spares scan place cts route recover trim final
 GROWTH_MACRO    = $(shell echo 'source $(FLOW_CONFIG); puts $$flow(macro)' | tclsh)
 GROWTH_DIR      = $(REPORTS_DIR)/growth
 
