@@ -273,16 +273,20 @@ ci:
 # compares with the committed ones, and release 1.1's floorplan, to which it holds
 # the pins and outline. Then it runs the command in both configurations, the
 # project's own checks on the final layout, the named mutants, and last the reports
-# that read the command's parasitics and drop results.
+# that read the command's parasitics and drop results. Every step runs even when an
+# earlier one fails, so that one run lists every miss, and the target fails at the end.
 signoff: final bumps frozen-start
 	$(MAKE) handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run $(SIGNOFF_CONFIG_1GHZ) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks clock-spread SPREAD_DB=$(FINAL)/$(TOP).odb SCAN_NETLIST=$(FINAL)/$(TOP).v \
-	  SLVT_DESIGN=$(FINAL)/$(TOP).def IR_DB=$(FINAL)/$(TOP).odb ARRIVAL_DEF=$(FINAL)/$(TOP).def \
-	  ARRIVAL_SPEF_SS=$(HANDOFF)/$(TOP)_ss.spef ARRIVAL_SPEF_FF=$(HANDOFF)/$(TOP)_ff.spef
-	$(MAKE) named-mutants-negative
-	$(MAKE) handoff-reports handoff-negative cell-growth hold-causes path-summary pictures
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG_1GHZ) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) -k checks clock-spread SPREAD_DB=$(FINAL)/$(TOP).odb SCAN_NETLIST=$(FINAL)/$(TOP).v \
+	    SLVT_DESIGN=$(FINAL)/$(TOP).def IR_DB=$(FINAL)/$(TOP).odb ARRIVAL_DEF=$(FINAL)/$(TOP).def \
+	    ARRIVAL_SPEF_SS=$(HANDOFF)/$(TOP)_ss.spef ARRIVAL_SPEF_FF=$(HANDOFF)/$(TOP)_ff.spef || status=1; \
+	  $(MAKE) named-mutants-negative || status=1; \
+	  $(MAKE) -k handoff-reports handoff-negative cell-growth hold-causes path-summary pictures || status=1; \
+	  if [ $$status -ne 0 ]; then echo "signoff: a step failed, listed above"; fi; \
+	  exit $$status
 
 # Release
 # Runs the sign-off command at its release bars on the build that make signoff left,

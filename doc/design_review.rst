@@ -789,3 +789,66 @@ preparation that builds both grades.
      - Taken. Each release is rebuilt from its own commit against the
        limits file of that commit, and the README says how.
      - README
+
+Review of the closure plan for release 2.0
+------------------------------------------
+
+The closure holds the mean clock arrivals within 5 ps of release 1.3's,
+takes skew and hold buffers off the register-to-register classes, recovers
+SLVT cells where paths keep their margin, sets the spare table for the new
+placement and releases 2.0 in both configurations with the testbench and the
+models fixed. The plan was read against the configurations, the Makefile,
+runs r16, r18 and r19 and the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - Release steps in the wrong order. ``views/`` holds release 1.3's
+       models and ``make views`` is not part of ``make signoff``, so the
+       900 MHz configuration's ``rebuilt`` fails on the new layout, and the
+       record rows of the open items stop fitting once the record is taken.
+     - serious
+     - Taken. The views, the spare table, the clock figures and the open
+       items go in the layout commit, one clean ``make signoff`` runs
+       there, and the record and the release run follow at a record
+       commit, as at releases 1.2 and 1.3.
+     - the release run
+   * - Scan clock arrivals neither held nor measured. The integration notes
+       give ``scan_clk0`` to ``scan_clk3`` insertion delays (236.1/153.0 ps
+       at SS/FF for ``scan_clk1`` in r14), the rebuilt group trees carry
+       them in shift, and r18 and r19 measured only ``clk`` and ``hclk``.
+     - medium
+     - Taken. The arrival check covers every clock in its mode at SS and
+       FF. r19's layout has ``scan_clk1`` 21.3 ps late and ``scan_clk2``
+       16.0 ps early at SS.
+     - ``make check-clock-arrival``
+   * - The arrival check is not held at release, and the product's grade has
+       no bad inputs. An own check that only prints lets ``make release``
+       pass with ``clk`` 10.2 ps late, and the 1.0 GHz configuration has no
+       ``[[fault]]`` or ``[[rebuilt]]`` rows.
+     - medium
+     - Taken. The check fails on a late clock root, as a fault of both
+       configurations, and the 1.0 GHz configuration holds the released
+       views and every bad input of the own checks.
+     - ``faults`` and ``rebuilt`` in both configurations
+   * - RTL options against the utilization window. Moving the dispatch
+       source compare to D0 adds about 320 flops, about 117 um2, against
+       about 147 um2 left below 46.5% in the frozen outline.
+     - medium
+     - Taken. An RTL option is tried only with its area estimated and the
+       window held. The closure changed no RTL.
+     - the floorplan check
+   * - Wrong reference figures. Release 1.3's mean ``clk`` arrival at FF is
+       172.3 ps (r16), and the plan quoted release 1.2's 172.2. The command
+       gives clock-pin slew at the typical corner only, and the constraints
+       set no clock slew limit.
+     - minor
+     - Taken. The specification gives 172.3 ps. Slew is quoted from
+       ``clocks`` at the typical corner and from ``electrical`` against
+       the Liberty limits at each corner.
+     - the specification and the closure's run record

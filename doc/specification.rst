@@ -94,6 +94,26 @@ trees carry ``clk`` and the fabric tree carries ``hclk``. In shift the group
 trees carry their scan clocks and the fabric tree carries ``scan_clk3``, the
 clock of the group that holds the fabric domain.
 
+Chip integration balances its clock tree to the block's mean clock arrivals:
+the latency of each clock at its registers, midway between early and late,
+averaged over the registers, as the sign-off command's clock figures count it.
+Release 2.0 holds every clock within 5 ps of release 1.3's figures below, at
+SS and at FF, and ``make check-clock-arrival`` checks it on the final layout
+with the hand-off parasitics. The figures of ``clk`` and ``hclk`` come from
+run r16, on release 1.3's layout, and those of the scan clocks from run r14,
+on release 1.2's, which release 1.3's metal-only change held within 0.24 ps.
+
+===============  =====  ==================  ==================  ===
+Clock            Mode   Mean arrival at SS  Mean arrival at FF  Run
+===============  =====  ==================  ==================  ===
+``clk``          func   264.7 ps            172.3 ps            r16
+``hclk``         func   160.6 ps            100.6 ps            r16
+``scan_clk0``    shift  224.6 ps            147.2 ps            r14
+``scan_clk1``    shift  236.1 ps            153.0 ps            r14
+``scan_clk2``    shift  242.6 ps            159.0 ps            r14
+``scan_clk3``    shift  223.9 ps            144.7 ps            r14
+===============  =====  ==================  ==================  ===
+
 Both resets are synchronous and active low. ``rst_n`` resets the core domain
 and ``hresetn`` the fabric domain. Each is registered once in its own domain.
 The core domain is *in reset* in cycle *t* when ``rst_n`` was low in cycle
@@ -882,19 +902,34 @@ grant registers of group 3, so the four group trees are balanced at their
 roots to within 20 ps at both corners. The plan
 gives about 120 ps to the column broadcast, 100 ps to the ready AND over all columns,
 80 ps to the first select level, 120 ps to the second and 150 ps to the
-grant's return. Rename inputs arrive at 440 ps and leave about 600 ps to a
-register near the north pins. Load tags arrive at 610 ps and are registered
-before the compare. ``ld_cancel`` also arrives at 610 ps and goes straight to
-the ready bits, about 400 ps. Training inputs arrive at 550 ps and are
-registered at the west edge. Port budgets count from the mean clock arrival at the registers, so the
-tree's latency is not charged to them. Issue outputs must leave by
-1,111 - 35 - 500 = 576 ps after that arrival (1,000 - 35 - 450 = 515 ps at
-the 1.0 GHz grade). Less about 100 ps of
-clock-to-output and 30 ps of derate, that leaves about 450 ps for the 40-to-1
-output multiplexer of six ports of 39 bits and the wire to the east edge, so
-the multiplexer is a two-level tree placed toward the east edge. Hold budgets
-(the minimum input and output delays) are 0 on every port. The AHB-Lite ports have
-1,250 ps both ways of the 2,500 ps ``hclk`` period.
+grant's return.
+
+Port budgets count from the mean clock arrival at the registers, so the
+tree's latency is not charged to them. What a port leaves inside the block
+is the period less 35 ps of uncertainty and the budget. The 1.0 GHz budgets
+are the 900 MHz ones times 1.000/1.111, so the room inside the block shrinks
+by about 10% with the period, as the table shows.
+
+=========================  =================  =================  ==========================================
+Port class                 Budget, 900 MHz    Budget, 1.0 GHz    Left in the block, 900 MHz / 1.0 GHz
+=========================  =================  =================  ==========================================
+rename and lookahead       440 ps             396 ps             636 / 569 ps, to a register near the north pins
+load wakeup tags           610 ps             549 ps             466 / 416 ps, to a register before the compare
+``ld_cancel``              610 ps             549 ps             466 / 416 ps, straight to the ready bits
+retirement training        550 ps             495 ps             526 / 470 ps, to a register at the west edge
+issue                      500 ps             450 ps             576 / 515 ps, from the grant register
+``rn_ready``, ``rst_n``    500 ps             450 ps             576 / 515 ps
+=========================  =================  =================  ==========================================
+
+Less about 100 ps of clock-to-output and 30 ps of derate, an issue output
+has about 450 ps (385 ps at 1.0 GHz) for the 40-to-1 output multiplexer of
+six ports of 39 bits and the wire to the east edge, so the multiplexer is a
+two-level tree placed toward the east edge. ``ld_cancel`` keeps about 380 ps
+(330 ps at 1.0 GHz) after the input buffer and derate for its fanout to
+every entry's ready bits, which is why it is the thinnest input class. Hold
+budgets (the minimum input and output delays) are 0 on every port. The
+AHB-Lite ports have 1,250 ps both ways of the 2,500 ps ``hclk`` period in
+both grades, and ``hresetn`` 500 ps.
 
 The IR limit of 3% at 1.25 times the full-issue workload's power is held as
 2.4% at the workload's power, because static drop scales with current.
@@ -1034,22 +1069,26 @@ the taps and the macro halos.
 ==========  ========================================  ==========  ===========  ========
 Unit        Modules                                   Logic, um2  First count  Clusters
 ==========  ========================================  ==========  ===========  ========
-entries     ``iq_entries``                            3,215       9            14
-matrices    ``iq_wakeup_matrix``, ``iq_age_matrix``   2,482       7            10
-select      ``iq_select``, ``iq_issue``               239         1            1
-dispatch    ``iq_dispatch``                           115         1            5
-predictor   ``iq_predictor``, beside the banks        1,198       3            15
-registers   ``iq_registers``, ``iq_ahb_slave``        435         1            4
-total                                                 7,685       22           49
+entries     ``iq_entries``                            3,325       9            19
+matrices    ``iq_wakeup_matrix``, ``iq_age_matrix``   2,600       7            11
+select      ``iq_select``, ``iq_issue``               73          1            1
+dispatch    ``iq_dispatch``                           118         1            5
+predictor   ``iq_predictor``, beside the banks        1,195       3            13
+registers   ``iq_registers``, ``iq_ahb_slave``        450         1            4
+total                                                 7,761       22           53
 ==========  ========================================  ==========  ===========  ========
 
 Dispatch and the predictor get more clusters than their logic, because their
 registers spread along the north edge under the banks. At global placement
 the farthest register lies 21.8 um from its nearest cluster, and on the
-final layout of run r14 21.6 um (``make check-spares``). The 49 clusters
-take 931 cells and 118.6 um2, 1.3% of the standard-cell area. At the typical corner they leak
-about 0.27 uW (the strong buffers most of it), and the 98 spare flops on
-ungated clocks take about 0.16 mW of clock power, 0.5% of the block's.
+final layout of run r20 21.5 um (``make check-spares``). The 53 clusters
+take 1,007 cells and 128.3 um2, 1.4% of the standard-cell area. At the typical corner they leak
+about 0.29 uW (the strong buffers most of it), and the 106 spare flops on
+ungated clocks take about 0.17 mW of clock power, 0.5% of the block's.
+
+The table is that of release 2.0, whose 1.0 GHz placement needs four more
+clusters than release 1.2's for the same 22 um aim (49 clusters, run r14).
+Releases 1.2 and 1.3 keep their own table at their commits.
 
 Revision field
 ~~~~~~~~~~~~~~

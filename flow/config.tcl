@@ -193,11 +193,12 @@ set flow(scan_branch_buffer) BUFx2_ASAP7_75t_R
 
 # Threshold recovery
 # After routing, SLVT cells go back to LVT, then RVT, where every path through them keeps
-# 40 ps of setup slack in the flow's extracted timing. On the trial layout of run r18 that
-# timing read at most 8 ps more than the sign-off command on any endpoint, and 40 ps kept
-# the command's worst slack within 1 ps of its value before the swaps, where 20 ps gave up
-# 20 ps of it to save 0.05 mW more at the workload.
-set flow(vt_recovery_margin) 40.0
+# 100 ps of setup slack in the flow's extracted timing. That is the 75 ps that a spare fix
+# of one gate level costs (specification, section Spare cells) and 25 ps besides, so that a
+# metal-only fix still fits on every path that had room for it before the swaps. A margin
+# of 40 ps took SLVT to 4.3% rather than 11.3% on the first closure layout (run r20), and
+# left about 40 ps on most path classes, too little for any spare fix.
+set flow(vt_recovery_margin) 100.0
 
 # Routing
 set flow(filler_cells)      {}

@@ -141,8 +141,10 @@ Open toward 2.0:
 
 * The mean `clk` arrival moved from 264.7 to 274.9 ps at SS and from 172.2
   to 177.9 ps at FF, over the 5 ps that chip integration allows, while
-  `hclk`'s stayed within 1 ps. The closure is to hold them to release 1.3's
-  by an own check.
+  `hclk`'s stayed within 1 ps. The own check `make check-clock-arrival` now
+  holds every clock to release 1.3's figures in the specification. On r19's
+  layout it fails: `clk` by +10.2 ps at SS and +5.6 ps at FF, and the scan
+  clocks of groups 0 to 2 by 16 to 21 ps at SS and 9 to 14 ps at FF.
 * The specification's spare table is release 1.2's (49 clusters), and the
   spare stage gives the new placement 53 for the same 22 um aim. Every
   register is within 21.4 um of a cluster.
@@ -189,10 +191,11 @@ instead. Other targets:
 | `make release` | the sign-off command at its release bars in both configurations, on the build that `make signoff` left |
 | `make frozen-start` | release 1.1's floorplan, built from 238ab63 in `build/frozen/`, to which the sign-off command holds the pins and outline |
 | `make views` | copies the abstract and the four models into `views/`, the released views |
-| `make checks` | the project's own checks: scan shift, unknown outputs after reset, SLVT share, shift IR, spare cells |
+| `make checks` | the project's own checks: scan shift, unknown outputs after reset, SLVT share, shift IR, spare cells, mean clock arrivals |
 | `make check-spares` | the spare clusters, tie nets, spare flops, revision field and reach of the final layout against the specification's tables |
 | `make named-mutants` | the mutants in `tests/cases/mutants/` (CTRL.train_aged_disable, the revision field and two that the draw left out), each of which must fail a bench run at the grade's period; `make named-mutants-negative` also runs an inert one, which must survive |
 | `make clock-spread` | the own check of the group trees, gated branches and bank clock pins at SS and FF |
+| `make check-clock-arrival` | the mean arrival of every clock at SS and FF, counted as the sign-off command counts it, on the final layout with the hand-off parasitics, within 5 ps of release 1.3's figures in the specification |
 | `make check-negative`, `make handoff-negative` | each own check and view check on a bad input, where it must fail |
 | `make cell-growth` | cells by stage and kind, and the shift hold buffers against functional setup |
 | `make hold-causes` | functional hold buffers by cause: bank inputs, skew between group trees, short paths, and the registers that capture each input interface with their clock arrival against the port reference |
