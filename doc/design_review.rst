@@ -748,9 +748,14 @@ preparation that builds both grades.
        release 1.3), by more than the 5 ps that integration allows. The
        routed trial r18 moved ``clk`` to 274.9/177.9 ps, +10.2 ps at SS.
      - serious
-     - Open, for the closure to 2.0: an own check that holds the mean
-       arrivals within 5 ps of release 1.3's at SS and FF.
-     - that check in ``make signoff``
+     - Taken. ``make check-clock-arrival`` holds every clock within 5 ps of
+       release 1.3's at SS and FF. The register clock gates are built at
+       x5, which took a level out of the deepest gated branches, and a trim
+       stage adds delay cells at the ports of clocks that come early. In
+       r21 every clock lies within 3.7 ps (``clk`` -0.38 ps at SS, -1.40 ps
+       at FF).
+     - that check in ``make signoff`` and as a fault of both
+       configurations (r21, r22)
    * - CI at the fold landing. ``make ci`` applied release 1.3's patches with
        no fuzz, so the first landing with the folded sources would fail, and
        the 1.0 GHz configuration would be judged only in a whole run.
@@ -768,7 +773,8 @@ preparation that builds both grades.
      - Taken. It is a class of its own in ``make path-summary``, with the
        event counters' carry chains and every port class.
      - the placed trial's path report (r18), and the closure's
-       before-and-after
+       before-and-after (r20: +122.1 ps, against +181.3 in r18 and +17.7
+       in release 1.3)
    * - The floorplan check holds the starting utilization to 46% +/- 0.5%,
        release 1.3 sits at 45.55% with spares, and the outline may not grow,
        so a tighter synthesis and RTL changes for speed can pass 46.5%.
@@ -782,7 +788,9 @@ preparation that builds both grades.
      - Taken. The 20 ps bar and the 15 ps aim cover group means, gated
        branches and bank clock pins only. Slew stays at the command's bar
        and the SDC's limit at every corner.
-     - ``clocks`` and the spread check in the closure's sign-off
+     - ``clocks`` and the spread check in the closure's sign-off (r21:
+       clock-pin slew 31.1 ps at TT against 60 ps, ``electrical`` 13 of 13
+       items against the Liberty limits at each corner)
    * - A README that names the folder holding the locked limits breaks the
        rule that the repository stands alone.
      - medium

@@ -2,31 +2,80 @@ Galatia-IQ integration notes
 ============================
 
 Galatia-IQ is the integer issue scheduler of one server core, a flat ASAP7
-block of 217.458 x 144.720 um that runs at 900 MHz on ``clk``. It holds eight
-``fakeram_256x64`` SRAM banks in a row along its north edge and is tested by
-staggered-clock scan in four groups and 16 chains. The behaviour behind the
-ports is in the *Galatia-IQ specification* and the *Galatia-IQ interface
-reference*. These notes give what you need to place the block in the core.
+block of 217.458 x 144.720 um that runs at 1.0 GHz on ``clk`` at SS (0.63 V,
+100 C). The same layout also meets every limit of the 900 MHz grade (r21).
+It holds eight ``fakeram_256x64`` SRAM banks in a row along its north edge
+and is tested by staggered-clock scan in four groups and 16 chains. The
+behaviour behind the ports is in the *Galatia-IQ specification* and the
+*Galatia-IQ interface reference*. These notes give what you need to place
+the block in the core.
 
-Release 1.3 adds one control bit, CTRL.train_aged_disable, in the metal
-layers alone on release 1.2's placement, and reads metal revision 2. It is
-signed off: run r16, a whole rebuild from a clean checkout at commit 4abcb20,
-rebuilt release 1.2 with SIGNOFF PASS and the same figures as r14, then made
-the change and gave SIGNOFF PASS for it, with the project's own checks
-passing on both layouts. The views of release 1.3 are in ``views/``. Figures
-tagged (r16) are release 1.3's, (r14) release 1.2's, (r12) release 1.1's and
-(r06) release 1.0's, which stand where the outline, pins, grid and bumps are
-unchanged. Every figure tagged (r14) below holds for release 1.3 unless the
-changes list it.
+Release 2.0 is the current release. It is the 1.0 GHz speed grade of
+release 1.3's function, built by the flow in new base layers from the same
+RTL, and it drops in for release 1.3. The outline, the pins and their order
+are unchanged, and the abstract LEF of release 2.0 is release 1.3's, byte
+for byte. Its layout is that of commit 755f7bb. Run r20 is the closure of
+that layout and run r21 its whole sign-off from a clean clone. The views of
+release 2.0 are in ``views/``. Release 1.3 stays the previous release, at
+900 MHz.
 
-Release 2.0, a 1.0 GHz speed grade of release 1.3's function in new base
-layers, is under way and not released. It keeps release 1.2's outline, pins
-and pin order, and its port budgets on ``clk`` are the 900 MHz budgets
-scaled by 1.000/1.111 (*Galatia-IQ specification*, section *Clocks, resets
-and modes*). Until it is signed off, build against release 1.3's views and
-figures. Note that the routed trial of 2.0 (r18) put the mean ``clk``
-arrival 10.2 ps later than release 1.3's at SS. Release 2.0 is to hold the
-mean arrivals below within 5 ps of release 1.3's.
+Figures tagged (r20) and (r21) are release 2.0's, (r16) release 1.3's, (r14)
+release 1.2's, (r12) release 1.1's and (r06) release 1.0's. A figure of an
+older release is given only where the text is about that release, or where
+the outline, pins, grid and bumps that it rests on are unchanged.
+
+Changes in release 2.0
+----------------------
+
+* The timing models in ``views/`` are at the 1.0 GHz grade, rebuilt from
+  release 2.0's layout. Each is within the model check's tolerance of flat
+  timing, worst 0.4 ps optimistic and 17.2 ps
+  pessimistic (r21).
+* The budgets of the ports on ``clk`` are the 900 MHz ones times
+  1.000/1.111: rename and lookahead 396 ps, load wakeup and cancel 549 ps,
+  training 495 ps, and issue, ``rn_ready`` and ``rst_n`` 450 ps. The
+  AHB-Lite ports keep 1,250 ps and ``hresetn`` 500 ps (*Galatia-IQ
+  specification*, section *Clocks, resets and modes*). If you need the
+  900 MHz grade, the same layout meets its budgets of 440, 610, 550 and
+  500 ps.
+* Power at the workload is 33.81 mW at 1.0 GHz and
+  30.80 mW at 900 MHz (r21), against 29.93 mW of release 1.3
+  at 900 MHz (r16). The worst static drop is 1.407% at the workload's
+  power, against the limit of 2.4% (r21).
+* Every clock's mean arrival lies within 5 ps of release 1.3's at SS and at
+  FF, which the project's own check ``make check-clock-arrival`` holds on
+  the final layout (r21). ``scan_clk0`` keeps the least room, 1.36 ps at SS.
+  A delay cell at each of the ``clk``, ``scan_clk2`` and ``scan_clk3``
+  ports (a BUFx2, a BUFx4 and a BUFx2) is part of the tree and sets these
+  arrivals, so a change at those ports inside the block moves them. The
+  table under *Clocks* gives the arrivals themselves.
+
+  =============  ===============  ============  ===============  ============
+  Clock          Release 1.3, SS  Change at SS  Release 1.3, FF  Change at FF
+  =============  ===============  ============  ===============  ============
+  ``clk``        264.7 ps         -0.38 ps      172.3 ps         -1.40 ps
+  ``hclk``       160.6 ps         +0.74 ps      100.6 ps         +1.02 ps
+  ``scan_clk0``  224.6 ps         +3.64 ps      147.2 ps         +2.11 ps
+  ``scan_clk1``  236.1 ps         +1.71 ps      153.0 ps         +0.38 ps
+  ``scan_clk2``  242.6 ps         +1.61 ps      159.0 ps         -0.48 ps
+  ``scan_clk3``  223.9 ps         -1.11 ps      144.7 ps         -2.82 ps
+  =============  ===============  ============  ===============  ============
+
+* ID reads 0x47510002, as in release 1.3. The base layers tie the metal
+  revision to 2, and no spare is used.
+* The spare cells are new. The new placement has 53 clusters of 19 cells
+  (1,011 cells with the four revision partners, 128.3 um2), which hold
+  106 spare flops (r20). A metal-only change planned on release 1.3's
+  layout does not carry over to release 2.0, because the base layers, the
+  cell placement and the spare clusters are new.
+* The worst functional setup slack inside the block is +70.2 ps
+  at SS at 1.0 GHz, on an issue output, and +122.2 ps at
+  900 MHz. The worst hold slack is +12.1 ps at FF (r21). Of the
+  cells, 11.27% are SLVT (r20), against 6.12% in release 1.3 (r16).
+* The netlist, SPEF, GDS and scan definition are rebuilt. The 16 chains are
+  451 or 452 flops long and hold the 106 spare flops, and the four groups
+  hold 1,797, 1,831, 1,796 and 1,797 flops (r20). Chains 3, 8 and 12 still
+  cross groups through lockup latches.
 
 Changes in release 1.3
 ----------------------
@@ -46,8 +95,9 @@ Changes in release 1.3
   and 172.3 ps at FF, ``hclk`` 160.6 and 100.6 ps (r16).
 * The timing models are rebuilt from the change's layout, and each is within
   the model check's tolerance of flat timing, worst 0.3 ps optimistic and
-  14.3 ps pessimistic (r16). They are the files in ``views/``. The worst
-  functional setup slack inside the block is +17.7 ps at SS (+49.8 in
+  14.3 ps pessimistic (r16). They were the files in ``views/`` until
+  release 2.0. The worst functional setup slack inside the block is +17.7 ps
+  at SS (+49.8 in
   release 1.2), on the new bit's path into CONFLICT_COUNT, and the worst
   hold slack +10.1 ps at FF, as before (r16).
 * Power at the workload is 29.93 mW and the worst static drop 1.280%
@@ -89,7 +139,8 @@ edge between y = 100.464 and 142.464 um (r06).
 .. figure:: ../runs/layout.png
    :width: 100%
 
-   The routed block with its pins by side, spare cells in yellow (r14).
+   The routed block of release 1.2 with its pins by side, spare cells in
+   yellow (r14). Release 2.0 has the same outline and pins.
 
 Every signal pin is a 0.024 x 0.084 um rectangle on the die edge, on M5 on
 the north and south sides and on M4 on the east and west sides. The pins of a
@@ -199,16 +250,17 @@ IR drop
 The limit is the specification's 3% at 1.25 times the workload's power, held
 as 2.4% at the workload's power because static drop scales with current.
 
-=======  =====================================  ===========================
+=======  =====================================  =============================
 Mode     Assumed                                Worst static drop
-=======  =====================================  ===========================
-func     29.9 mW, the activity of the           1.279% (8.95 mV) on the
-         sustained workload at the typical      worst rail (r14)
-         corner, 15 source points per rail
-shift    every scan flop toggling in            VDD 0.215%, VSS 0.196%
-         half the cycles of its group clock,    (r14)
-         offsets in 25 um steps
-=======  =====================================  ===========================
+=======  =====================================  =============================
+func     33.81 mW, the activity                 1.407% on the worst
+         of the sustained workload at 1.0 GHz   rail (r21)
+         and the typical corner, 15 source
+         points per rail
+shift    every scan flop toggling in            VDD 0.218%,
+         half the cycles of its group clock,    VSS 0.199%
+         offsets in 25 um steps                 (r21)
+=======  =====================================  =============================
 
 Both analyses hold ideal voltages at the source points, so the figures are
 the drop inside the block only. Drops add down the hierarchy, and the drop of
@@ -222,7 +274,8 @@ Clocks
 =================  ==========  ========  ====================================
 Clock              Period      High      Use
 =================  ==========  ========  ====================================
-``clk``            1.111 ns    50%       core, 900 MHz at SS (0.63 V, 100 C)
+``clk``            1.000 ns    50%       core, 1.0 GHz at SS (0.63 V, 100 C)
+``clk``            1.111 ns    50%       core, 900 MHz grade
 ``hclk``           2.5 ns      50%       AHB-Lite, 400 MHz, asynchronous to
                                          ``clk``
 ``scan_clk0``      10 ns       3.75 ns   scan group 0, rises at 0 ns
@@ -252,20 +305,22 @@ measured from the clock pin.
 =============  ========  ========  ========
 Clock          SS (ps)   TT (ps)   FF (ps)
 =============  ========  ========  ========
-``clk``        264.7     204.3     172.2
-``hclk``       160.6     121.5     100.6
-``scan_clk0``  224.6     174.0     147.2
-``scan_clk1``  236.1     181.6     153.0
-``scan_clk2``  242.6     187.9     159.0
-``scan_clk3``  223.9     172.2     144.7
+``clk``        264.3     203.6     170.9
+``hclk``       161.3     122.3     101.6
+``scan_clk0``  228.2     176.6     149.3
+``scan_clk1``  237.8     182.6     153.4
+``scan_clk2``  244.2     188.7     158.5
+``scan_clk3``  222.8     170.2     141.9
 =============  ========  ========  ========
 
-The arrivals are release 1.2's (r14), within 5 ps of release 1.1's for
-``clk`` and ``hclk``. The skew over the port registers is 23.2 ps at SS and
-the worst clock slew 43.7 ps at TT (r14). The four group means lie 18.3 ps
-apart at SS and 9.6 ps at FF, every gated branch lies within 11.3 ps of its
-group's ungated flops, and the bank clock pins lie between 9.8 ps ahead of
-and 0.5 ps after the ungated group 0 flops at SS (r14), all within the
+The arrivals are release 2.0's (r21). At
+SS and FF they lie within 5 ps of release 1.3's, which are r16's for ``clk``
+and ``hclk`` and r14's for the scan clocks (see *Changes in release 2.0*).
+The skew over the port registers is 17.1 ps at SS and the worst
+clock slew 31.1 ps at TT (r21). The four group means lie
+10.6 ps apart at SS and 3.9 ps at FF, every gated branch lies within 5.2 ps
+of its group's ungated flops, and the bank clock pins lead the ungated
+group 0 flops by at most 18.6 ps at SS (r20), all within the
 specification's 20 ps.
 
 Resets
@@ -273,7 +328,7 @@ Resets
 
 Both resets are synchronous and active low, and each is registered once in
 its own domain. Drive each one from a register on its own clock, because it
-is timed as an ordinary input with a 500 ps budget.
+is timed as an ordinary input, with the budget given under *Port budgets*.
 
 ===========  ======  ==========================  ==================================
 Reset        Domain  Minimum length              Clears
@@ -307,66 +362,71 @@ Port budgets
 A budget is the part of the clock period outside the block, measured from the
 mean clock arrival at the block's registers, so the block's insertion delay
 is not charged to it. At SS, for example, rename inputs must be valid at the
-pins 264.7 + 440 = 704.7 ps after the ``clk`` edge at the clock pin (r14).
-Issue outputs are valid by 1,111 - 35 - 500 = 576 ps after the arrival at the
-registers.
+pins 264.3 + 396 = 660.3 ps after the ``clk`` edge at the clock pin at
+1.0 GHz, and 264.3 + 440 = 704.3 ps after it at 900 MHz (r21). Issue
+outputs are valid by 1,000 - 35 - 450 = 515 ps after the arrival at the
+registers at 1.0 GHz, and by 1,111 - 35 - 500 = 576 ps at 900 MHz.
 
-===================  ============================  =====  ===  ===========  ==================
-Interface            Ports                         Clock  Dir  Budget (ps)  Shift (ps), group
-===================  ============================  =====  ===  ===========  ==================
-Rename dispatch      ``rn_valid`` to ``rn_flush``  clk    in   440          3,000, group 1
-Rename flow control  ``rn_ready``                  clk    out  500          3,000, group 1
-Lookahead PC         ``rn_la_*``                   clk    in   440          3,000, group 0
-Load wakeup          ``ld_*``                      clk    in   610          3,000, group 1
-Retirement training  ``tr_*``                      clk    in   550          3,000, group 0
-Issue                ``iss_*``                     clk    out  500          3,000, group 3
-AHB-Lite inputs      ``ahb_*``                     hclk   in   1,250        3,000, group 3
-AHB-Lite outputs     ``ahb_*``                     hclk   out  1,250        3,000, group 3
-Core reset           ``rst_n``                     clk    in   500          3,000, group 1
-Fabric reset         ``hresetn``                   hclk   in   500          3,000, group 3
-Scan inputs          ``scan_in``                   own    in   500          3,000, first group
-Scan outputs         ``scan_out``                  own    out  500          3,000, last group
-===================  ============================  =====  ===  ===========  ==================
+The table gives each port's budget at both grades and in shift. The layout
+of release 2.0 meets the budgets of both grades (r21).
+
+===================  ============================  =====  ===  ============  ============  ==================
+Interface            Ports                         Clock  Dir  1.0 GHz (ps)  900 MHz (ps)  Shift (ps), group
+===================  ============================  =====  ===  ============  ============  ==================
+Rename dispatch      ``rn_valid`` to ``rn_flush``  clk    in   396           440           3,000, group 1
+Rename flow control  ``rn_ready``                  clk    out  450           500           3,000, group 1
+Lookahead PC         ``rn_la_*``                   clk    in   396           440           3,000, group 0
+Load wakeup          ``ld_*``                      clk    in   549           610           3,000, group 1
+Retirement training  ``tr_*``                      clk    in   495           550           3,000, group 0
+Issue                ``iss_*``                     clk    out  450           500           3,000, group 3
+AHB-Lite inputs      ``ahb_*``                     hclk   in   1,250         1,250         3,000, group 3
+AHB-Lite outputs     ``ahb_*``                     hclk   out  1,250         1,250         3,000, group 3
+Core reset           ``rst_n``                     clk    in   450           500           3,000, group 1
+Fabric reset         ``hresetn``                   hclk   in   500           500           3,000, group 3
+Scan inputs          ``scan_in``                   own    in   500           500           3,000, first group
+Scan outputs         ``scan_out``                  own    out  500           500           3,000, last group
+===================  ============================  =====  ===  ============  ============  ==================
 
 The hold budget is 0 ps on every port. In both modes every input is driven by
 a ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF. In functional
 mode a scan end counts from its own clock, that of the flop it reaches
 (``clk``, or ``hclk`` in the fabric domain). ``scan_en`` is held in each mode
-and has no budget. On the routed block the worst functional setup slack is
-+49.8 ps at SS and the worst hold slack +10.1 ps at FF (r14). In shift the
-worst setup slack is +1,430.7 ps at SS and the worst hold slack +10.1 ps at
-FF (r14).
+and has no budget. On the routed block the worst functional setup slack at
+SS is +70.2 ps at 1.0 GHz and +122.2 ps at 900 MHz,
+and the worst hold slack +12.1 ps at FF (r21). In shift the worst
+setup slack is +1,524.0 ps at SS and the worst hold slack
++12.1 ps at FF (r21).
 
 Scan
 ----
 
-The 7,212 flops, 98 of them spare flops, are in 16 chains in four groups, each group on its own scan
-clock. Chains run group by group in edge order (0, 1, 2, 3) and are cut at
-equal lengths, 450 or 451 flops (r14). Group 0 holds the predictor and every
-flop that reaches an SRAM pin, group 1 dispatch and the entry fields, group 2
-the dependence matrix, and group 3 the age matrix, select, issue, the
-registers and the fabric domain. Flops are moved between neighbouring groups
-to bring them within 5% of each other, but flops at the ports keep their
-unit's group.
+The 7,221 flops, 106 of them spare flops, are in 16 chains in four groups,
+each group on its own scan clock. Chains run group by group in edge order
+(0, 1, 2, 3) and are cut at equal lengths, 451 or 452 flops (r20). Group 0
+holds the predictor and every flop that reaches an SRAM pin, group 1
+dispatch and the entry fields, group 2 the dependence matrix, and group 3
+the age matrix, select, issue, the registers and the fabric domain. Flops
+are moved between neighbouring groups to bring them within 5% of each
+other, but flops at the ports keep their unit's group.
 
 =====  =====  ===================  ====================  ===============
 Group  Flops  ``scan_in`` bits     ``scan_out`` bits     Lockup latch
 =====  =====  ===================  ====================  ===============
-0      1,794  0 to 3               0 to 2                chain 3, 0 to 1
+0      1,797  0 to 3               0 to 2                chain 3, 0 to 1
 1      1,831  4 to 8               3 to 7                chain 8, 1 to 2
-2      1,793  9 to 12              8 to 11               chain 12, 2 to 3
-3      1,794  13 to 15             12 to 15              none
+2      1,796  9 to 12              8 to 11               chain 12, 2 to 3
+3      1,797  13 to 15             12 to 15              none
 =====  =====  ===================  ====================  ===============
 
-Flop counts are (r14). Chains 3, 8 and 12 cross from one group to the next
-through a ``DLLx1`` lockup latch clocked by the launching group's clock. That
-clock is still high when the next group's edge comes 2.5 ns later, so the
-latch still holds the previous bit when the next group captures. No chain
-crosses from group 3 to group 0. Some chains invert, and the scan definition
-gives each chain's output polarity.
+The flop counts are release 2.0's (r20). Chains 3, 8 and 12 cross from one
+group to the next through a ``DLLx1`` lockup latch clocked by the launching
+group's clock. That clock is still high when the next group's edge comes
+2.5 ns later, so the latch still holds the previous bit when the next group
+captures. No chain crosses from group 3 to group 0. Some chains invert, and
+the scan definition gives each chain's output polarity.
 
-Shift runs at 100 MHz. A full load of the longest chain takes 445 shift
-cycles, 4.45 us. In shift every path between groups is timed from the
+Shift runs at 100 MHz. A full load of the longest chain takes 452 shift
+cycles, 4.52 us. In shift every path between groups is timed from the
 launching group's edge to the capturing group's next edge, 2.5, 5.0 or 7.5 ns
 later, and the ports are timed at 3,000 ps against the scan clock of their
 group. ``rst_n`` feeds reset registers in groups 0, 1 and 3 and counts from
@@ -379,26 +439,29 @@ Power
 -----
 
 At the testbench's sustained workload, which offers four micro-ops every
-cycle, the block takes 29.9 mW in release 1.2 (r14), against 30.1 mW in
-release 1.1 (r12) and 43.5 mW in release 1.0 (r06).
+cycle, the block takes 33.81 mW in release 2.0 at 1.0 GHz and
+30.80 mW at 900 MHz (r21). At 900 MHz release 1.2 takes 29.9 mW
+(r14), release 1.1 30.1 mW (r12) and release 1.0 43.5 mW (r06). The table
+gives the parts of each release at its own grade's clock.
 
-======================  ===========  ===========  ===========
-Part                    1.0 (mW)     1.1 (mW)     1.2 (mW)
-======================  ===========  ===========  ===========
-SRAM banks              20.62        13.81        13.81
-Combinational logic     9.94         8.74         8.49
-Sequential cells        9.01         4.51         4.55
-Clock network           3.97         3.04         3.07
-Total                   43.53        30.10        29.91
-of which leakage        1.25         1.17         1.13
-======================  ===========  ===========  ===========
+======================  ===========  ===========  ===========  =====================
+Part                    1.0 (mW)     1.1 (mW)     1.2 (mW)     2.0 at 1.0 GHz (mW)
+======================  ===========  ===========  ===========  =====================
+SRAM banks              20.62        13.81        13.81        15.02
+Combinational logic     9.94         8.74         8.49         9.95
+Sequential cells        9.01         4.51         4.55         5.20
+Clock network           3.97         3.04         3.07         3.63
+Total                   43.53        30.10        29.91        33.81
+of which leakage        1.25         1.17         1.13         1.21
+======================  ===========  ===========  ===========  =====================
 
-The power was computed at the typical corner in functional mode, with the
-activity of a 3,426 ns run of the testbench's workload that annotated every
-pin. That simulation has no cell delays, so glitch power is left out. The
-bank figure is what their Liberty view gives, and it is an estimate (see
-below). The view charges a bank's clock energy in every cycle that its clock
-reaches it, so the 6.81 mW saved by the bank clock gates rests on that view.
+The power was computed at the typical corner in functional mode. The
+activity is that of the testbench's workload at the grade's clock, from a
+simulation that annotated every pin (3,426 ns at 900 MHz). That simulation
+has no cell delays, so glitch power is left out. The bank figure is what
+their Liberty view gives, and it is an estimate (see below). The view
+charges a bank's clock energy in every cycle that its clock reaches it, so
+the 6.81 mW saved by the bank clock gates rests on that view.
 
 Release 1.1 clocks idle registers through 155 integrated clock gates: one
 before each bank, on its chip enable, and others on the entry fields, the
@@ -425,16 +488,15 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the final
 layout in ``build/flow/final/``, without rerunning the flow. It reads every
 view back before it lists them in ``MANIFEST.txt``, and it stops if the GDS is
-older than the final database. ``make signoff`` builds them before the sign-off command, whose ``rebuilt``
-check holds the committed copies in ``views/`` equal to them.
-After sign-off and the project's checks, ``make handoff-reports`` adds the IR
-results of both modes and a comparison of each timing model with flat timing
-of the block. ``make views`` copies the abstract and the four timing models
-into ``views/``, where they are committed. The views in ``views/`` are
-release 1.3's, which its own commit (4abcb20) builds from the metal-only
-change's final layout. HEAD builds the layout of release 2.0 at 1.0 GHz, so
-the sign-off command's ``rebuilt`` check will differ from them until 2.0's
-views are made and committed.
+older than the final database. ``make signoff`` builds them before the
+sign-off command, whose ``rebuilt`` check holds the committed copies in
+``views/`` equal to them. After sign-off and the project's checks,
+``make handoff-reports`` adds the IR results of both modes and a comparison
+of each timing model with flat timing of the block. ``make views`` copies
+the abstract and the four timing models into ``views/``, where they are
+committed. The views in ``views/`` are release 2.0's, which commit 755f7bb
+builds from the final layout at the 1.0 GHz grade. The constraints in the
+hand-off give that grade's clock period and budgets.
 
 =====================  ===========================  ===========================
 View                   ``build/handoff/``           ``views/``
@@ -464,15 +526,15 @@ because that can hide a violation in the chip, and pessimistic by at most
 20 ps or 5%, inside the 35 ps setup uncertainty. The flat timer passes no
 clock edge through a clock gate whose test enable is held at 1, so the flat
 reference holds the gates' test enables at 0, which keeps the clock path
-through each gate. All four models are within the tolerance (r14):
+through each gate. All four models are within the tolerance (r21):
 
 ==========  ========  ===================  ======================================
 Model       Checks    Worst optimistic     Worst pessimistic
 ==========  ========  ===================  ======================================
-func, SS    1,674     0.3 ps (setup)       14.3 ps (minimum output delay)
-func, FF    1,674     0.2 ps (setup)       6.8 ps (minimum output delay)
-shift, SS   2,160     0.3 ps (setup)       14.4 ps (minimum output delay)
-shift, FF   2,160     0.2 ps (setup)       7.5 ps (minimum output delay)
+func, SS    1,674     0.4 ps (setup)       17.2 ps (hold)
+func, FF    1,674     0.2 ps (setup)       11.0 ps (hold)
+shift, SS   2,160     0.3 ps (setup)       17.1 ps (hold)
+shift, FF   2,160     0.2 ps (setup)       10.9 ps (hold)
 ==========  ========  ===================  ======================================
 
 The models' clock-to-output arcs carry no on-chip variation derate, so apply
@@ -497,13 +559,14 @@ What was not checked
   LEF pins, and the SRAM timing and power rest on one typical view.
 * LVS traced the metal and vias to the cells' pins and extracted no device,
   because the kit has no LVS deck. The kit has no antenna rules.
-* The DRC deck ran on 66 of the die's 330 windows, and 62,745 markers of
-  rules that stock blocks also break were not judged (r14).
+* The DRC deck ran on 66 of the die's 330 windows, and 61,576
+  markers of rules that stock blocks also break were not judged (r21).
 * Power and IR drop were computed at the typical corner, and IR drop is
   static only. No dynamic drop and no electromigration analysis was run.
 * The slow and fast corners use the same extracted parasitics.
 * Equivalence was proved with ``scan_en`` low only, without ``scan_out``. One
-  compare point (``rn_ready``) rests on 20,000 random cycles (r14).
+  compare point (``rn_ready``) rests on 20,000 random cycles
+  (r21).
 * Clock domain crossings were searched in functional mode only.
 * Scan shift and capture were simulated on the final netlist without cell
   delays. No test patterns were generated and no fault coverage is known.
