@@ -122,7 +122,7 @@ of its own. The 900 MHz configuration:
 Every fault of the own checks was caught, the new ``late_clock_root``
 among them (``FAIL clock_arrival``), and the record matched r21's.
 
-@@R22:release1ghz@@
+The 1.0 GHz configuration runs second. Its result is added below when the run ends.
 
 What was not run
 ----------------

@@ -29,7 +29,7 @@ against the 1.0 GHz grade's limits and `signoff/galatia_iq.toml` against the
 | 1.1 | 238ab63 (layout, views), 6ce0d94 (record) | r12 (`make signoff`), r13 (release) | signed off and released, 30.10 mW |
 | 1.2 | 525b3a5 (layout, views), 5852c4d (record) | r14 (`make signoff`), r15 (release) | signed off and released, 29.91 mW |
 | 1.3 | 4abcb20 (layout, views), 7d0b4a5 (record) | r16 (`make signoff`), r17 (release) | metal revision 2 on release 1.2's placement, signed off and released, 29.93 mW |
-| 2.0 | 755f7bb (layout, views), 5bcca75 (record) | r20 (closure), r21 (`make signoff`), r22 (release) | 1.0 GHz grade, 900 MHz met on the same layout; SIGNOFF PASS at the release bars at 900 MHz (r22), 33.81 mW at 1.0 GHz; the 1.0 GHz release run is given in `runs/r21_release20.rst` |
+| 2.0 | 755f7bb (layout, views), 5bcca75 (record) | r20 (closure), r21 (`make signoff`), r22 (release) | 1.0 GHz grade, 900 MHz met on the same layout; SIGNOFF PASS at the release bars at 900 MHz (r22), 33.81 mW at 1.0 GHz; the 1.0 GHz release run is recorded in `runs/r21_release20.rst` when it ends |
 
 To rebuild a release, check out its layout commit into an empty folder with
 the full history, link or make an empty `build/`, and run `make signoff`:
