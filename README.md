@@ -70,7 +70,7 @@ differ.
 | Bench and throughput | 4.0 dispatch, 6.0 issue a cycle | 4.000 and 6.000, 12 of 12 runs | same | closed |
 | Mutants | bars of the command | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | closed by the bars; one survivor (weakness) |
 | Scan shift, unknown outputs after reset (own scripts) | 16 chains; none | 16 of 16; none | same | closed |
-| Hand-off views read back, models against flat timing (own checks) | every view; 5 ps or 3%, 20 ps or 5% | pass; worst @@R21:model_opt@@ ps optimistic, @@R21:model_pess@@ ps pessimistic | - | closed |
+| Hand-off views read back, models against flat timing (own checks) | every view; 5 ps or 3%, 20 ps or 5% | pass; worst 0.4 ps optimistic, 17.2 ps pessimistic | - | closed |
 | Size | about 50,000 cells | 56,919 synthesized, 67,338 placed | same | `ENTRIES` = 40 |
 | Outline (locked goal) | at most 31,471 um2 | 31,471 um2, die 217.458 x 144.720 um | same | closed |
 
