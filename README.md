@@ -15,8 +15,10 @@ carries spare cells for fixes in metal only.
 <img src="runs/layout.png" alt="Layout of the routed block, cells coloured by unit, spare cells in yellow" width="560">
 
 **Release 2.0 is the current release**, a 1.0 GHz speed grade of release
-1.3's function in new base layers, signed off at 1.0 GHz and at 900 MHz on
-the same layout. Its outline, pins and abstract are release 1.3's, byte for
+1.3's function in new base layers. Its sign-off run (r21) passed every check
+of both grades but the record, which it wrote, and its release run (r22)
+gave SIGNOFF PASS at the 900 MHz grade; the 1.0 GHz grade's release run is
+recorded in `runs/r21_release20.rst`. Its outline, pins and abstract are release 1.3's, byte for
 byte, so chip integration can take it as a drop-in, and every clock's mean
 arrival lies within 5 ps of release 1.3's. No RTL changed for timing. Two
 sign-off configurations judge the layout: `signoff/galatia_iq_1ghz.toml`
