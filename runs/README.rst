@@ -33,6 +33,7 @@ r18     routed, 1.0 GHz    67,959     +47.2     0         +11.5 (FF)  0         
 r19     sign-off (GDS)     68,074     +47.2     0         +11.5 (FF)  0         0     9,206       1.0 GHz: all but record; 900 MHz: rebuilt, record
 r20     routed, 1.0 GHz    67,338     +70.0     0         +12.1 (FF)  0         -     9,121       closure: x5 gates, trim, 100 ps SLVT margin
 r21     sign-off (GDS)     67,338     +70.2     0         +12.1 (FF)  0         0     9,126       2.0: every check but record, both grades
+r22     release, both      67,338     +70.2     0         +12.1 (FF)  0         0     9,126       release 2.0: SIGNOFF PASS at 1.0 GHz and 900 MHz
 ======  =================  =========  ========  ========  ==========  ========  ====  ==========  ====================================
 
 Records

@@ -122,7 +122,17 @@ of its own. The 900 MHz configuration:
 Every fault of the own checks was caught, the new ``late_clock_root``
 among them (``FAIL clock_arrival``), and the record matched r21's.
 
-The 1.0 GHz configuration runs second. Its result is added below when the run ends.
+The 1.0 GHz configuration ran second:
+
+.. code-block:: text
+
+   PASS  clocks       22 of 22 items passed, 2789 s
+   PASS  faults       7 of 7 items passed, 250 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS galatia_iq_1ghz: 32 passed; not applicable: antenna, levels
+
+Release 2.0 is signed off at the release bars in both configurations. The
+release run took 101 minutes.
 
 What was not run
 ----------------
