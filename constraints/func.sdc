@@ -141,10 +141,11 @@ set_max_delay [dict get $grade core_period] -ignore_clock_latency -from [get_clo
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Register handshake, core to fabric
-# The acknowledge enters a two-flop synchronizer, and the held response (error
-# flag and read data) is loaded a core cycle before the acknowledge is raised.
-# Both are bounded to one fabric period, so the response has settled before
-# the fabric side registers it.
+# The held response (error flag and read data) and the acknowledge are loaded
+# at the same core edge. The fabric side registers the response only after the
+# acknowledge has passed its two-flop synchronizer, at least two fabric periods
+# after both were launched, so a bound of one fabric period on both leaves the
+# response settled when it is registered.
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -18,7 +18,8 @@ Port               Dir    Width  Meaning
 ``rn_valid``       in     4      slot holds a micro-op
 ``rn_src1_tag``    in     4x8    first source tag
 ``rn_src1_ready``  in     4      first source available (wakeup of cycle c-2
-                                 or earlier, or unused source)
+                                 or earlier, or unused source), and may be set
+                                 for a wakeup of cycle c-1 or c, never later
 ``rn_src2_tag``    in     4x8    second source tag
 ``rn_src2_ready``  in     4      second source available
 ``rn_dst_tag``     in     4x8    destination tag
@@ -100,7 +101,9 @@ Port                 Dir    Width  Meaning
 ``ahb_hwdata``       in     32     write data, in the data phase
 ``ahb_hready``       in     1      previous transfer complete on the bus
 ``ahb_hrdata``       out    32     read data
-``ahb_hreadyout``    out    1      this slave's transfer complete
+``ahb_hreadyout``    out    1      this slave's transfer complete, high while
+                                   no transfer of this slave is in its data
+                                   phase
 ``ahb_hresp``        out    1      0 OKAY, 1 ERROR
 ===================  =====  =====  ============================================
 
@@ -173,6 +176,7 @@ Release  Placement        Revision  ID          CTRL bits
 1.1      its own          1         0x47510001  [3:0]
 1.2      its own          1         0x47510001  [3:0]
 1.3      release 1.2's    2         0x47510002  [4:0]
+2.0      its own          2         0x47510002  [4:0]
 =======  ===============  ========  ==========  ==============================
 
 CTRL.train_aged_disable (bit 4) is low after the core reset, and the block

@@ -145,7 +145,8 @@ Transfer and ``rn_ready``
 
 Slot *k* is transferred in cycle *t* when ``rn_valid[k]`` and ``rn_ready``
 are both high in cycle *t*. A group is transferred when any of its slots is.
-While ``rn_ready`` is low the inputs are ignored, and rename holds the same
+While ``rn_ready`` is low the slot inputs are ignored (``rn_flush`` still
+acts), and rename holds the same
 micro-ops in the same slots until a cycle in which ``rn_ready`` is high. It
 keeps updating their ready bits while it holds them, because the rule for
 *R* below counts from the cycle of the transfer.
@@ -222,7 +223,9 @@ a producer through the dependence matrix. Each source of slot *k*, with tag
 
 The window in step 1 covers every wakeup that rename has not seen. Rename
 sets *R* for every wakeup of cycle *c-2* or earlier, where *c* is the cycle of
-the transfer, and may set it for later ones. The wakeup of a matrix producer is the cycle in which its column fires.
+the transfer, and may set it for those of cycles *c-1* and *c*, never for a
+later one. The wakeup of a matrix producer is the cycle in which its column
+fires.
 The wakeup of a load is the cycle after its broadcast, in which a cancel
 could still arrive. A new row first sees a column firing in cycle *d+1*, so
 the scheduler covers the wakeups of cycles *c-1*, *c* and *c+1*.
@@ -235,7 +238,9 @@ Tag rules for rename
 ~~~~~~~~~~~~~~~~~~~~
 
 * A destination tag is presented again only in a cycle at least two cycles
-  after the wakeup of its previous value, or after a flush. So at most one
+  after the wakeup of its previous value, or after a flush or a core reset,
+  after which the load unit broadcasts no return of a load issued before it.
+  So at most one
   producer of a tag is ever live, and a held entry or load history never
   answers for a new producer.
 * Rename presents source tags of a latency-0 producer (a load) only when that
@@ -344,8 +349,9 @@ For ``rn_flush`` high in cycle *f*:
 * the group transferred in cycle *f* and the lookahead group presented in
   cycle *f* are discarded;
 * grants made in cycle *f* itself are made normally (they mark their entries
-  issued and are counted), but in cycle *f+1* every ``iss_valid`` is low, no
-  grant is made and no column fires;
+  issued, and a starved one is counted in STARVE_COUNT, but none is counted
+  in ISSUE_COUNT, because none reaches the issue outputs), but in cycle *f+1*
+  every ``iss_valid`` is low, no grant is made and no column fires;
 * every lookahead group presented in cycle *f* or earlier is dropped: from
   cycle *f+1* it takes no bank, writes no result and counts nothing;
 * in cycle *f+1* every entry is released, and the grant registers, the column
@@ -505,7 +511,8 @@ lost to a lower slot.
 Initialization
 ~~~~~~~~~~~~~~
 
-After every core reset the walker is active. In the first operating cycle it
+After every core reset every training slot is EMPTY and the walker is
+active. In the first operating cycle it
 writes row 0 of every bank with zeros, and one row a cycle after that, so row
 255 is written in the 256th operating cycle and the walker is inactive from
 the 257th. Until then lookups return the normal class without taking a bank,
@@ -609,11 +616,12 @@ rising edge of the capturing group is 2.5, 5.0 or 7.5 ns, and the hold
 check is made against the capturing edge one period earlier, which leaves
 7.5, 5.0 or 2.5 ns. The slowest such path is well under 1 ns at SS, so
 these paths meet both checks as they stand. Each input port counts from the
-clock of the group that its flops belong to. ``rst_n`` is the one port whose
-flops lie in several groups (the reset registers of the predictor in group 0,
-dispatch and entries in group 1, and select, issue and registers in group 3).
-It counts from ``scan_clk1``, the clock from which every one of these
-registers has its capture edge at least 5 ns later.
+clock of the group that its flops belong to. Two ports have flops in several
+groups: ``rst_n`` (the reset registers of the predictor in group 0, dispatch
+and entries in group 1, and select, issue and registers in group 3) and
+``rn_flush`` (dispatch in group 1 and issue in group 3). Both count from
+``scan_clk1``, the clock from which every one of these registers has its
+capture edge at least 5 ns later.
 
 Clock gating
 ------------
