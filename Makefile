@@ -250,9 +250,9 @@ include scripts/frozen.mk
 
 # Continuous integration
 # Lock, design and bench of both grades, with coverage and mutants once at the grade of
-# release 1.3, the flow through placement at the 1.0 GHz grade with its checks and the
-# equivalence proof, the floorplan targets, and the early sign-off of the placed design
-# in both configurations.
+# release 1.3, the directed tests and the named mutants, the flow through placement at
+# the 1.0 GHz grade with its checks and the equivalence proof, the floorplan targets, and
+# the early sign-off of the placed design in both configurations.
 SIGNOFF_CONFIG      := signoff/$(TOP).toml
 SIGNOFF_CONFIG_1GHZ := signoff/$(TOP)_1ghz.toml
 SIGNOFF_JOBS        ?= 8
@@ -262,6 +262,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 	@echo "ci: bench at 1.0 GHz"
 	signoff run $(SIGNOFF_CONFIG_1GHZ) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench_1ghz
+	@echo "ci: directed tests and named mutants at the $(GRADE) grade"
+	$(MAKE) named-mutants-negative
 	@echo "ci: flow through placement at the $(GRADE) grade"
 	$(MAKE) place ci-flow check-floorplan
 	@echo "ci: early sign-off of the placed design"

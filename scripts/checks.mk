@@ -203,18 +203,22 @@ spare-removed:
 
 # Run the named mutants
 # Each mutant in tests/cases/mutants/, applied to a copy of rtl/, tb/ and model/, must fail
-# a run of the bench at the grade's core period. They cover CTRL.train_aged_disable and
-# the revision field, and two that the sign-off command's draw left out.
-MUTANTS_DIR ?= $(CHECKS_DIR)/named_mutants
+# a run of the bench or a directed test at the grade's core period. They cover
+# CTRL.train_aged_disable, the revision field, two that the sign-off command's draw left
+# out and the predictor hash. The directed tests stand beside the bench, which the lock
+# holds, and must pass on the unmutated copy.
+MUTANTS_DIR    ?= $(CHECKS_DIR)/named_mutants
+DIRECTED_TESTS := tests/predictor_hash_tb.sv
 named-mutants:
 	@echo "check: named mutants at clk $(CORE_PERIOD_NS) ns"
 	rm -rf $(MUTANTS_DIR) && mkdir -p $(MUTANTS_DIR)
-	SIMULATOR='$(SIMULATOR)' python3 scripts/named_mutants.py --design $(DESIGN_LIST) --out $(MUTANTS_DIR)/runs
+	SIMULATOR='$(SIMULATOR)' python3 scripts/named_mutants.py --design $(DESIGN_LIST) --out $(MUTANTS_DIR)/runs \
+	  $(addprefix --test ,$(DIRECTED_TESTS))
 
 # Fail on a mutant that changes nothing
 named-mutants-negative: named-mutants
 	@echo "check: named mutants on a mutant that changes nothing, where the runner must fail"
 	@if SIMULATOR='$(SIMULATOR)' python3 scripts/named_mutants.py --design $(DESIGN_LIST) --out $(MUTANTS_DIR)/inert \
-	  tests/cases/mutant_inert.patch > $(MUTANTS_DIR)/inert.log 2>&1; then \
+	  $(addprefix --test ,$(DIRECTED_TESTS)) tests/cases/mutant_inert.patch > $(MUTANTS_DIR)/inert.log 2>&1; then \
 	  cat $(MUTANTS_DIR)/inert.log; echo "check: the mutant runner passed a mutant that changes nothing"; exit 1; fi
 	@grep -h '^FAIL' $(MUTANTS_DIR)/inert.log || { cat $(MUTANTS_DIR)/inert.log; echo "check: the mutant runner gave no verdict"; exit 1; }

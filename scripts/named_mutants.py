@@ -16,16 +16,23 @@ TAG = "named_mutants"
 KIT_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\w+\s*\(", re.M)
 
 
-# Run every bench run of one copy, stopping at the first that fails
-def run_bench(copy, design, cells, timeout_s):
+# Run every bench run of one copy, then each directed test, stopping at the first that fails
+# A directed test is one module of its file's name, run on the RTL and the macro models,
+# which ends with the bench's own pass line.
+def run_bench(copy, design, cells, tests, timeout_s):
     bench = design["bench"]
     files = [copy / name for name in design["files"] + bench["files"]]
+    macro_files = [name for name in bench["files"] if Path(name).stem in design["macros"]]
     period = f"+period_ns={design['clocks'][0]['period_ns']}"
-    for plusargs in bench["plusargs"]:
-        name = plusargs.replace(" ", ",").replace("+", "")
+    runs = [(plusargs.replace(" ", ",").replace("+", ""), files, bench["top"], plusargs.split())
+            for plusargs in bench["plusargs"]]
+    for test in tests:
+        test_files = [copy / name for name in design["files"] + macro_files] + [copy / "tests" / test.name]
+        runs.append((test.stem, test_files, test.stem, []))
+    for name, run_files, top, plusargs in runs:
         run_dir = copy / "runs" / name
         run_dir.mkdir(parents=True)
-        command = simulator_command(cells + files, bench["top"], plusargs.split() + [period], run_dir)
+        command = simulator_command(cells + run_files, top, plusargs + [period], run_dir)
         start = time.time()
         with open(run_dir / "sim.log", "w") as handle:
             try:
@@ -45,13 +52,16 @@ def run_bench(copy, design, cells, timeout_s):
 
 
 # Copy the sources and apply one mutant
-def make_copy(src, design_list, out, patch):
+def make_copy(src, design_list, out, patch, tests):
     copy = out / (patch.stem if patch else "unmutated")
     if copy.exists():
         shutil.rmtree(copy)
     copy.mkdir(parents=True)
     for name in ("rtl", "tb", "model"):
         shutil.copytree(src / name, copy / name)
+    (copy / "tests").mkdir()
+    for test in tests:
+        shutil.copy(test, copy / "tests" / test.name)
     shutil.copy(design_list, copy / "design.json")
     if patch:
         result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-i", str(patch.resolve())], cwd=copy,
@@ -67,6 +77,7 @@ def main():
     parser.add_argument("--design", default="design.json", help="design list, whose first clock sets the period")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
+    parser.add_argument("--test", action="append", default=[], help="directed testbench, run after the bench runs")
     parser.add_argument("patches", nargs="*", help="mutant patches (default: tests/cases/mutants/*.patch)")
     args = parser.parse_args()
     src = Path(args.src).resolve()
@@ -76,23 +87,27 @@ def main():
         raise CheckError("no mutant patches")
     design_list = Path(args.design).resolve()
     design = json.loads(design_list.read_text())
+    tests = [Path(name).resolve() for name in args.test]
+    for test in tests:
+        if not test.is_file():
+            raise CheckError(f"directed test {test} is missing")
 
     # model the kit cells that the RTL instantiates
     masters = sorted({m for name in design["files"] for m in KIT_CELL.findall((src / name).read_text())})
     cells, _, _ = write_cell_library(masters, out / "cells", 0.01)
-    log(TAG, f"{len(patches)} mutants, {len(design['bench']['plusargs'])} runs each at clk {design['clocks'][0]['period_ns']} ns, "
-             f"kit cells {', '.join(masters)}")
+    log(TAG, f"{len(patches)} mutants, {len(design['bench']['plusargs'])} bench runs and {len(tests)} directed test(s) each "
+             f"at clk {design['clocks'][0]['period_ns']} ns, kit cells {', '.join(masters)}")
 
     # every run must pass without a mutant
     log(TAG, "unmutated sources")
-    failure = run_bench(make_copy(src, design_list, out, None), design, cells, args.timeout)
+    failure = run_bench(make_copy(src, design_list, out, None, tests), design, cells, tests, args.timeout)
     if failure:
         raise CheckError(f"the unmutated bench does not pass: {failure}")
 
     survivors = []
     for patch in patches:
         log(TAG, f"mutant {patch.stem}")
-        failure = run_bench(make_copy(src, design_list, out, patch), design, cells, args.timeout)
+        failure = run_bench(make_copy(src, design_list, out, patch, tests), design, cells, tests, args.timeout)
         if failure:
             log(TAG, f"{patch.stem}: caught, {failure}")
         else:
