@@ -1167,3 +1167,17 @@ period of the two clocks, so no placement depends on the ratio of the
 periods. The starve run ends with a sweep that ranks every ordered pair of
 entries on one port, by age between normal entries and by class against an
 older normal entry, and fails if a pair is not reached.
+
+The testbench never presents two PCs that share an entry and a tag, so a
+hash that is wrong in the same way at training and at lookup passes it. A
+directed test at the block's ports, ``tests/predictor_hash_tb.sv``, covers the
+hash through aliasing. For each of the six pairs of tag fields it trains one
+PC with a load miss in an entry of its own, then looks up that PC, a PC with
+the same bit flipped in both fields of the pair (same tag, so critical) and a
+PC with the bit flipped in one field only (another tag, so normal), and reads
+CRITICAL_COUNT before and after each lookup. It runs on the RTL at the grade's
+``clk`` period with the named mutants, in CI and in ``make signoff``. A fault
+that inverts a field, or XORs a constant into it, maps the tags one to one,
+the same at training and at lookup. It can be seen only through the zero tag
+that the walker writes into every entry, which the directed test does not
+probe.
